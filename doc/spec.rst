@@ -599,3 +599,51 @@ drain side once its merge has ended and the other set's drain has ended, and
 hands the luma memory of that tile with it. The ingress loads the next tile's
 samples, luma and window only into the set and luma memory that the fill side
 owns, and waits at the sample beats of a tile until both are free.
+
+Floorplan
+---------
+
+The engine is a 2:1 rectangle sized for 62% utilization, counted as standard
+cells, taps and macros over the core. Its ports are on the north edge in its
+own frame, the edge that faces the spine at the top. The 21 macros fill a band
+along the south edge: ten columns of two ``fakeram_256x64`` banks or one
+``fakeram_256x128`` luma memory, in five pairs whose columns face each other
+(MY and R0) across a channel of about 12 um that holds the bank logic, because
+every macro pin is on one side edge on M4. The line buffers and the sample
+memory stand at the east end, next to propagation. Ingress, lanes and the
+splat arbiter fill the band along the port edge, and propagation and egress
+lie east of them.
+
+The top holds two rows of three engines: the south row in R0 and the north row
+in MX, so that every engine's ports face the spine between the rows. Plain
+channels between engines are 10 um. The spine holds every top cell. The
+registers, setup, distributor and collector sit in its middle, the link
+register stages beside each engine's pins, and NoC stages 1, 2 and 3 at its
+west end, middle and east end. The NoC input is on the west edge and the
+output on the east edge, both inside the spine. The streams, AXI4-Lite,
+``irq``, ``axil_clk_out``, the clocks, resets and scan ports are on the north
+edge above the middle engine.
+
+Clock trees
+-----------
+
+The core tree at the top is balanced to the engines' clock pins with the
+engines' own insertion delay counted. Inside the engine, the SRAM clock pins
+are on a branch of their own about 30 ps ahead of the registers that drive
+them, so that the 50 ps of SRAM input hold is met by skew rather than by
+buffers. The SRAM read paths give up that time. ``noc_clk`` runs on a balanced
+trunk along the spine to the three stage clusters, because a late east cluster
+would take the hold margin of the stage-to-stage paths at the fast corner.
+
+Power and layers
+----------------
+
+The engine routes signals on M2 to M6. Its grid has rails on M1 and M2 and
+straps on M5 and M6, joins the macros' M4 pins from M5, and its supply pins
+are its M6 straps. The top routes signals on M2 to M7 and keeps M8 and M9 for
+power. Its M8 and M9 straps cover the die, reach the engines' M6 pins and the
+spine's own grid through M7, and are fed at bumps on M9 at most 45 um apart on
+each rail. Static IR drop at SS is held to 0.4% at the engine and 1.6% at the
+top, which add up to the 2% per rail of the requirements. Macro power counts
+2.5 mW per 256x64, 4 mW per 256x128, 1.5 mW per 64x64 and 0.8 mW per 64x28
+memory.
