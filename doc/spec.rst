@@ -198,7 +198,8 @@ writes the whole word back.
    * - cycle
      - action
    * - 0
-     - arbitration; the winning operation presents its read to the bank
+     - the read, set up by arbitration in the cycle before, is presented to
+       the bank from flip-flops
    * - 1
      - the bank returns the word, which is registered at the end of the cycle
    * - 2
@@ -207,24 +208,32 @@ writes the whole word back.
    * - 3
      - the new word is written to the bank
 
-An operation is one word and up to two entry updates. When both lanes target
-one word in a cycle, they join into one operation with two compares. When
-they target one entry, the lower depth is applied first, which gives the same
-result as any order.
+Each pipeline stage has two slots. Slot 0 carries lane 0's splat, a joined
+pair or a merge sample, and slot 1 carries lane 1's splat alone, always to
+another bank than slot 0. When both lanes target one word in a cycle, they
+join into one operation in slot 0 with two compares. When they target one
+entry, the lower depth is applied, which gives the same result as any order.
+A splat replaces the stored depth only when it is strictly lower, so on a tie
+the stored entry and its confidence stay.
 
-In cycle 2, the operation compares its word address with the operations that
-won 1, 2 and 3 cycles earlier. If any matches, it takes the new word of the
-youngest match in place of the bank's read data. An operation whose word is
-in flight this way needs no read. Every write happens exactly three cycles
-after its win, so in cycle 0 a bank that is written in that cycle can take no
-read. Arbitration therefore stalls a request when
+Arbitration runs in the cycle before cycle 0, so that the banks' inputs come
+straight from flip-flops. An operation that would read in cycle ``w`` compares
+its word ``{y, x[5:1]}`` with every operation of both slots that read, or
+would have read, in cycles ``w - 1``, ``w - 2`` and ``w - 3``:
 
-- its bank is written in this cycle and its word is not the one written, or
-- the other lane's request uses the same bank for a different word, in which
-  case lane 0 goes first and lane 1 one cycle later.
+- If one matches, the operation issues no read, and in cycle ``w + 2`` it
+  takes the new word of the youngest match in place of read data. The match
+  from ``w - 3`` is needed too, because that operation writes in cycle ``w``,
+  the same cycle in which the new one would read.
+- If none matches, it reads its bank in cycle ``w``. If that bank is written
+  in cycle ``w`` (by the operation that read in ``w - 3``), the operation
+  stalls for a cycle instead.
 
-A stall holds both lanes, so pixels leave the lanes in pairs. Merge samples
-use the same pipeline as overwrite operations (below).
+Lane 1 also waits while lane 0 is still pending on the same bank for a
+different word. It may issue while lane 0 waits for a bank that is being
+written. A pair leaves the input queue only when both of its splats have
+issued, so the lanes stay in step. The order of splats does not change the
+result, because each one is a minimum.
 
 Merge
 -----
@@ -396,7 +405,7 @@ merge run in the other bank set at the same time.
    * - next tile: header, parameters, samples, 512 luma beats
      - about 770 on the shared stream
    * - next tile: 9,216 window pixels at two a cycle, then up to 64 samples
-     - 4,608 plus stalls, up to 64 plus 4
+     - 4,608 plus stalls, up to 81 for the merge
 
 The margin to the 6,600-cycle target is about 9%. Bank conflicts in the splat
 take from the packet side, which has about 1,200 cycles in hand. At

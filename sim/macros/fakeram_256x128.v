@@ -1,0 +1,27 @@
+// Luma memory model
+
+module fakeram_256x128 (
+    output reg  [127:0] rd_out,
+    input  wire [7:0]   addr_in,
+    input  wire         we_in,
+    input  wire [127:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [127:0] mem [0:255];
+
+    // Give X on the output after a write or an idle cycle, so that a consumer which
+    // uses read data outside the cycle after a read fails in four-state simulation.
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,34 @@
+// Line buffer model
+
+module fakeregfile_64x64 (
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out
+);
+
+    reg [63:0] mem [0:63];
+
+    // Write the bits whose mask bit is 1
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // A read of the word written at the same edge returns the old word, because
+    // the macro has no read-during-write bypass.
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= mem[raddr_in];
+        end else begin
+            rdata_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
