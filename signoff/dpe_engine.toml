@@ -1,0 +1,60 @@
+# Muhabura-DPE engine partition
+include = "signoff/dpe_engine.limits.toml"
+design = "designs/dpe_engine.json"
+
+# Memories, with the project's models in place of the kit's
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout after the first global placement"
+
+# Build outputs
+[files]
+synth = "build/dpe_engine/synth.v"
+def = "build/dpe_engine/final.def"
+gds = "build/dpe_engine/dpe_engine.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_engine.shift.sdc"]
+
+# Port budgets
+# Every engine port is registered inside, and the spine holds a link register
+# next to each pin, so the spine side of a hop gets 450 ps of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,68 @@
+# Muhabura-DPE top level
+include = "signoff/dpe_top.limits.toml"
+design = "designs/dpe_top.json"
+
+# Hardened engine, placed six times
+[[macro]]
+name = "dpe_engine"
+lef = "build/dpe_engine/dpe_engine.lef"
+gds = "build/dpe_engine/dpe_engine.gds"
+lib = { slow = "build/dpe_engine/dpe_engine_slow.lib", typical = "build/dpe_engine/dpe_engine_typical.lib", fast = "build/dpe_engine/dpe_engine_fast.lib" }
+
+# Memories inside the engine, with the project's models in place of the kit's
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout after the first global placement"
+
+# Build outputs
+[files]
+synth = "build/dpe_top/synth.v"
+def = "build/dpe_top/final.def"
+gds = "build/dpe_top/dpe_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_top.shift.sdc"]
+
+# Scan ports in functional use, held to the stream budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
+modes = ["func"]
+reason = "each reset input is released through a two-stage synchronizer on the clock of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizers are bypassed and the tester drives the resets in step with its clocks"
