@@ -1,0 +1,133 @@
+// Clocks and resets
+
+module dpe_clk_rst (
+    input  wire core_clk,
+    input  wire noc_clk,
+    input  wire core_rst_n,
+    input  wire axil_rst_n,
+    input  wire noc_rst_n,
+    input  wire scan_mode,
+
+    output wire axil_clk,
+    output wire axil_clk_out,
+
+    output wire core_ready_rst_n,
+    output wire core_logic_rst_n,
+    output wire axil_ready_rst_n,
+    output wire axil_logic_rst_n,
+    output wire noc_ready_rst_n,
+    output wire noc_logic_rst_n
+);
+
+    // Divider reset, asserted only while both resets are low
+    wire divider_request_n = core_rst_n | axil_rst_n;
+    wire divider_sync_n;
+
+    cell_sync2 u_divider_sync (
+        .clk (core_clk),
+        .d   (divider_request_n),
+        .q   (divider_sync_n)
+    );
+
+    wire divider_rst_n = scan_mode ? divider_request_n : divider_sync_n;
+
+    // Divide core_clk by two
+    reg divider_q;
+
+    always @(posedge core_clk) begin
+        if (!divider_rst_n) begin
+            divider_q <= 1'b0;
+        end else begin
+            divider_q <= ~divider_q;
+        end
+    end
+
+    // Delay the divider release
+    // The divided clock stops while the divider is in reset, so the register
+    // domain cannot take its own reset then. Its synchronizer therefore sees
+    // a reset request for eight core cycles after the divider starts again.
+    reg [7:0] restart_q;
+
+    always @(posedge core_clk) begin
+        restart_q <= {restart_q[6:0], divider_rst_n};
+    end
+
+    // Buffer, bypass and forward the divided clock
+    wire divided_clk;
+
+    cell_clock_buffer u_axil_buffer (
+        .clk          (divider_q),
+        .buffered_clk (divided_clk)
+    );
+
+    cell_clock_mux u_axil_mux (
+        .clk0      (divided_clk),
+        .clk1      (core_clk),
+        .select    (scan_mode),
+        .muxed_clk (axil_clk)
+    );
+
+    cell_clock_buffer u_axil_out_buffer (
+        .clk          (axil_clk),
+        .buffered_clk (axil_clk_out)
+    );
+
+    // Core reset stages
+    wire core_sync_n;
+    reg  core_ready_q;
+    reg  core_logic_q;
+
+    cell_sync2 u_core_sync (
+        .clk (core_clk),
+        .d   (core_rst_n),
+        .q   (core_sync_n)
+    );
+
+    always @(posedge core_clk) begin
+        core_ready_q <= core_sync_n;
+        core_logic_q <= core_ready_q;
+    end
+
+    assign core_ready_rst_n = scan_mode ? core_rst_n : core_ready_q;
+    assign core_logic_rst_n = scan_mode ? core_rst_n : core_logic_q;
+
+    // Register reset stages
+    wire axil_request_n = axil_rst_n & restart_q[7];
+    wire axil_sync_n;
+    reg  axil_ready_q;
+    reg  axil_logic_q;
+
+    cell_sync2 u_axil_sync (
+        .clk (axil_clk),
+        .d   (axil_request_n),
+        .q   (axil_sync_n)
+    );
+
+    always @(posedge axil_clk) begin
+        axil_ready_q <= axil_sync_n;
+        axil_logic_q <= axil_ready_q;
+    end
+
+    assign axil_ready_rst_n = scan_mode ? axil_rst_n : axil_ready_q;
+    assign axil_logic_rst_n = scan_mode ? axil_rst_n : axil_logic_q;
+
+    // NoC reset stages
+    wire noc_sync_n;
+    reg  noc_ready_q;
+    reg  noc_logic_q;
+
+    cell_sync2 u_noc_sync (
+        .clk (noc_clk),
+        .d   (noc_rst_n),
+        .q   (noc_sync_n)
+    );
+
+    always @(posedge noc_clk) begin
+        noc_ready_q <= noc_sync_n;
+        noc_logic_q <= noc_ready_q;
+    end
+
+    assign noc_ready_rst_n = scan_mode ? noc_rst_n : noc_ready_q;
+    assign noc_logic_rst_n = scan_mode ? noc_rst_n : noc_logic_q;
+
+endmodule

@@ -1,0 +1,10 @@
+// Buffer cell model
+
+module BUFx4_ASAP7_75t_R (
+    input  wire A,
+    output wire Y
+);
+
+    assign Y = A;
+
+endmodule
