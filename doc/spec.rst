@@ -279,14 +279,21 @@ above the row being read, so that results can be written back in place. The
 luma of the rows around the centre row is read from the tile's luma memory,
 one 16-pixel word for each row every eight cycles.
 
-Passes 1 and 2 write each computed word back to its own place. A write goes to
-the bank of word ``w`` while a read goes to a word further on, and the lag
-between them is fixed by the pipeline. The lag in cycles must not be a multiple
-of 8, or both would use one bank. Pass 3 writes the empty entry back to each
-word that it reads. It reads 30 words a row, so a row change moves the read two
-banks on, and its lag must also not be 6 modulo 8. The words that pass 3 does
-not read (rows 0, 1, 62 and 63, and words 0 and 31 of the other rows) are
-cleared after it, eight banks at a time, in 76 cycles.
+Each datapath takes pixels ``2w - 1`` and ``2w`` of a row, so a result needs
+only words ``w - 1`` and ``w`` of the three rows around it. Passes 1 and 2
+write each computed word back to its own place, 26 cycles after the read of
+the word that completes it (27 at ``LANES`` = 1, always in a cycle without a
+read). The read in that cycle is two banks further on, so the two never meet
+in one bank. Pass 2 follows pass 1 without a gap, because it reads nothing
+that pass 1 is still writing. Pass 3 waits 26 cycles after the last read of
+pass 2, until its last write has landed.
+
+Pass 3 writes the empty entry back to each word one cycle after reading it.
+Its reads can stop for the egress, so a fixed lag to the filter result would
+not keep its writes out of the bank being read; the write one cycle later
+always goes to the previous word, which is in another bank. The words that
+pass 3 does not read (rows 0, 1, 62 and 63, and words 0 and 31 of the other
+rows) are cleared after it, eight banks at a time, in 76 cycles.
 
 Pass 3 sends the depths of the kept 58 x 58 pixels to the egress in raster
 order. Confidence is not sent.
@@ -363,9 +370,17 @@ parameters, builds beats 0 to 8 of the engine packet, then converts the tile's
 discarded, and sets the ``BAD_DEST`` status bit.
 
 The distributor starts the engines' first tiles of a frame about 1,100 cycles
-apart, by holding ``s_axis_dest_ready[e]`` low for engine ``e`` until
-``1,100 e`` cycles after the frame's first header. Their third passes, and so
-their output bursts, then fall at different times.
+apart, so that their third passes, and their output bursts, fall at different
+times. It holds ``s_axis_dest_ready[e]`` low until ``1,100 e`` cycles after
+the frame's first header, for each engine ``e`` that is between packets
+(no tile of it partly received) when that header is accepted. An engine that
+is still receiving a tile of the previous frame keeps the place that it has.
+
+The frame of a header is fixed by the order of the input stream: a header
+belongs to the frame of the last first-of-frame header accepted before it,
+whichever engine buffer it then waits in. The setup unit keeps the matrices of
+two frames, so a tile of the previous frame that reaches it after the next
+frame has started still uses its own pose.
 
 Collector
 ---------
@@ -394,23 +409,24 @@ merge run in the other bank set at the same time.
      - 1,984
    * - pass 3, 60 rows of 30 words
      - 1,800
-   * - three pipeline drains, about 30 cycles each
-     - 90
-   * - border clear after pass 3
-     - 76
+   * - luma prefetch, and the wait for pass 2 to land before pass 3
+     - 32
+   * - last clear, border clear and done
+     - 78
    * - hand-over between sets
-     - 10
-   * - total
-     - about 6,008
+     - 2
+   * - total, as measured
+     - 5,944
    * - next tile: header, parameters, samples, 512 luma beats
      - about 770 on the shared stream
    * - next tile: 9,216 window pixels at two a cycle, then up to 64 samples
      - 4,608 plus stalls, up to 81 for the merge
 
-The margin to the 6,600-cycle target is about 9%. Bank conflicts in the splat
-take from the packet side, which has about 1,200 cycles in hand. At
-``LANES`` = 1 every line doubles but the luma load, and the interval is about
-12,000 cycles against the 13,200 that the architects accept.
+At ``LANES`` = 2 the margin to the 6,600-cycle target is about 10%. Bank
+conflicts in the splat take from the packet side, which needs about 5,100
+cycles from the lanes' start to the end of the window in smooth motion. At
+``LANES`` = 1 every line doubles but the luma load, and the interval is 11,774
+cycles against the 13,200 that the architects accept.
 
 Clocks, resets and modes
 ------------------------
