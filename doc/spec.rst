@@ -40,6 +40,12 @@ The source sends every window pixel, with depth 0 for pixels outside the image
 or without depth. Kept pixels past the image edge (the last row and column of
 tiles) are computed and sent like the others; the consumer discards them.
 
+The engine is built with ``LANES`` = 1, the value whose synthesized size
+(about 62,000 cells) comes nearest the plan's estimate of 47,000. Its tile
+interval is 11,774 cycles, so a frame pair takes about 0.94 ms. The top is
+about 54,000 cells at synthesis against the plan's 28,000, most of it the
+distributor's input buffers (six of ten 259-bit beats).
+
 Six engines share the 648 tiles. The source chooses the engine of each tile with
 ``s_axis_tdest``, normally 108 tiles each.
 

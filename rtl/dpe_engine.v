@@ -1,7 +1,7 @@
 // Depth propagation engine
 
 module dpe_engine #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
