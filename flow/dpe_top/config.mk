@@ -1,0 +1,54 @@
+# Top flow settings
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+ENGINE_VIEWS ?= $(PROJECT_DIR)/build/dpe_engine/views
+
+# Design
+export DESIGN_NAME = dpe_top
+export DESIGN_NICKNAME = dpe_top
+export PLATFORM = asap7
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpe_top.func.sdc
+
+# Libraries and corners
+# The engine is a hardened block, read as its abstract and its timing view at each corner.
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/dpe_engine.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/dpe_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/dpe_engine_fast.lib
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/dpe_engine_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The first outline is a placeholder. floorplan.tcl sizes the die from the engine abstract,
+# places the engines, the NoC stage regions and the ports. The row halo of 5 um clears the 10 um
+# channels between engines of rows.
+export CORE_UTILIZATION = 30
+export CORE_ASPECT_RATIO = 0.4
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+
+# Power grid
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
+
+# Placement
+export PLACE_DENSITY = 0.6
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Routing
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
