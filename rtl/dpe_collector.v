@@ -25,11 +25,18 @@ module dpe_collector (
     // Output register takes a new beat when empty or being taken
     wire output_free = ~m_axis_tvalid | m_axis_tready;
 
+    // Engines that offer a beat
+    // Availability is registered and then masked for an engine taken in the
+    // cycle before, whose registered flag can be stale. An engine can still
+    // be taken every other cycle, which is its link rate.
+    reg  [ENGINES-1:0]     available_q;
+    reg  [ENGINES-1:0]     taken_q;
     wire [ENGINES-1:0]     available;
+    wire [ENGINES-1:0]     request = available_q & ~taken_q;
     wire [ENGINES*129-1:0] joined;
     wire [ENGINES*16-1:0]  tile_numbers;
-    reg  [ENGINES-1:0]     grant;
-    wire                   load = output_free & (|available);
+    wire [ENGINES-1:0]     grant;
+    wire                   load = output_free & (|request);
 
     genvar e;
     genvar i;
@@ -37,10 +44,11 @@ module dpe_collector (
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
 
             // Buffer entries, each clocked only when written
-            reg  [2:0] write_ptr_q;
-            reg  [2:0] read_ptr_q;
-            reg  [3:0] fill_q;
-            wire [64:0] entry_data [0:DEPTH-1];
+            reg  [2:0]  write_ptr_q;
+            reg  [2:0]  read_ptr_q;
+            reg  [3:0]  fill_q;
+            wire [64:0] even_entry [0:DEPTH/2-1];
+            wire [64:0] odd_entry [0:DEPTH/2-1];
             wire [64:0] beat_in = {coll_last[e], coll_data[64*e +: 64]};
 
             for (i = 0; i < DEPTH; i = i + 1) begin : entry
@@ -58,12 +66,21 @@ module dpe_collector (
                     data_q <= beat_in;
                 end
 
-                assign entry_data[i] = data_q;
+                if (i % 2 == 0) begin : even
+                    assign even_entry[i/2] = data_q;
+                end else begin : odd
+                    assign odd_entry[i/2] = data_q;
+                end
             end
 
-            // Head and the beat after it
-            wire [64:0] head        = entry_data[read_ptr_q];
-            wire [64:0] second      = entry_data[read_ptr_q + 3'd1];
+            // Head of the buffer
+            // A packet is a header and 841 beats, an even count, so a header
+            // always lies in an even entry, and a result pair starts in an odd
+            // entry and ends in the even one after it.
+            wire [1:0]  pair        = read_ptr_q[2:1];
+            wire [64:0] head        = odd_entry[pair];
+            wire [64:0] second      = even_entry[pair + 2'd1];
+            wire [15:0] header_tile = even_entry[pair][15:0];
             wire        head_last   = head[64];
             wire        second_last = second[64];
 
@@ -80,8 +97,10 @@ module dpe_collector (
                                                  : {second_last, second[63:0], head[63:0]};
             assign tile_numbers[16*e +: 16] = tile_q;
 
-            wire       taken = load & grant[e];
-            wire [1:0] pops  = header_take ? 2'd1 : (taken ? (single ? 2'd1 : 2'd2) : 2'd0);
+            // Pops, worked out for both outcomes of the output handshake
+            wire       taken     = load & grant[e];
+            wire [1:0] take_pops = single ? 2'd1 : 2'd2;
+            wire [1:0] idle_pops = {1'b0, header_take};
 
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
@@ -92,11 +111,13 @@ module dpe_collector (
                     expect_header_q <= 1'b1;
                 end
                 if (header_take) begin
-                    tile_q <= head[15:0];
+                    tile_q <= header_tile;
                 end
             end
 
             // Pointers and fill
+            wire [3:0] fill_arrived = fill_q + {3'd0, coll_valid[e]};
+
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
                     write_ptr_q <= 3'd0;
@@ -104,22 +125,23 @@ module dpe_collector (
                     fill_q      <= 4'd0;
                 end else begin
                     write_ptr_q <= write_ptr_q + {2'd0, coll_valid[e]};
-                    read_ptr_q  <= read_ptr_q + {1'b0, pops};
-                    fill_q      <= fill_q + {3'd0, coll_valid[e]} - {2'd0, pops};
+                    read_ptr_q  <= taken ? read_ptr_q + {1'b0, take_pops} : read_ptr_q + {1'b0, idle_pops};
+                    fill_q      <= taken ? fill_arrived - {2'd0, take_pops} : fill_arrived - {2'd0, idle_pops};
                 end
             end
 
             // Credits, one pulse a cycle for each freed entry
-            reg [3:0] owed_q;
-            reg       credit_q;
-            wire      owed_any = owed_q != 4'd0;
+            reg  [3:0] owed_q;
+            reg        credit_q;
+            wire       owed_any  = owed_q != 4'd0;
+            wire [3:0] owed_kept = owed_q - {3'd0, owed_any};
 
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
                     owed_q   <= 4'd0;
                     credit_q <= 1'b0;
                 end else begin
-                    owed_q   <= owed_q + {2'd0, pops} - {3'd0, owed_any};
+                    owed_q   <= taken ? owed_kept + {2'd0, take_pops} : owed_kept + {2'd0, idle_pops};
                     credit_q <= owed_any;
                 end
             end
@@ -128,40 +150,50 @@ module dpe_collector (
         end
     endgenerate
 
-    // Round-robin by beat
-    reg [2:0] round_robin_q;
-    reg [2:0] winner;
-    reg [3:0] position;
-    reg [2:0] candidate;
-    reg       found;
-    integer   j;
-
-    always @(*) begin
-        found  = 1'b0;
-        winner = 3'd0;
-        for (j = 0; j < ENGINES; j = j + 1) begin
-            position  = {1'b0, round_robin_q} + j[3:0];
-            candidate = (position >= 4'd6) ? position[2:0] - 3'd6 : position[2:0];
-            if (!found && available[candidate]) begin
-                found  = 1'b1;
-                winner = candidate;
-            end
+    // Registered availability
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            available_q <= {ENGINES{1'b0}};
+            taken_q     <= {ENGINES{1'b0}};
+        end else begin
+            available_q <= available;
+            taken_q     <= load ? grant : {ENGINES{1'b0}};
         end
-        grant = {ENGINES{1'b0}};
-        grant[winner] = found;
     end
+
+    // Round-robin by beat
+    // The mask holds the engines after the last one taken. The first
+    // requester inside the mask wins, or the first of all when none is.
+    reg  [ENGINES-1:0] mask_q;
+    wire [ENGINES-1:0] masked    = request & mask_q;
+    wire [ENGINES-1:0] contender = (|masked) ? masked : request;
+
+    assign grant = contender & ~(contender - {{ENGINES-1{1'b0}}, 1'b1});
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            round_robin_q <= 3'd0;
+            mask_q <= {ENGINES{1'b1}};
         end else if (load) begin
-            round_robin_q <= (winner == ENGINES - 1) ? 3'd0 : winner + 3'd1;
+            mask_q <= ~(grant | (grant - {{ENGINES-1{1'b0}}, 1'b1}));
+        end
+    end
+
+    // Choice of the granted engine
+    reg [128:0] chosen;
+    reg [15:0]  chosen_tile;
+    integer     k;
+
+    always @(*) begin
+        chosen      = 129'd0;
+        chosen_tile = 16'd0;
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            chosen      = chosen | ({129{grant[k]}} & joined[129*k +: 129]);
+            chosen_tile = chosen_tile | ({16{grant[k]}} & tile_numbers[16*k +: 16]);
         end
     end
 
     // Output register, held while not ready
-    wire    output_clk;
-    wire [128:0] chosen = joined[129*winner +: 129];
+    wire output_clk;
 
     cell_clock_gate u_output_gate (
         .clk         (core_clk),
@@ -173,7 +205,7 @@ module dpe_collector (
     always @(posedge output_clk) begin
         m_axis_tdata <= chosen[127:0];
         m_axis_tlast <= chosen[128];
-        m_axis_tuser <= tile_numbers[16*winner +: 16];
+        m_axis_tuser <= chosen_tile;
     end
 
     always @(posedge core_clk) begin

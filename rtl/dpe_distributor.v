@@ -21,7 +21,8 @@ module dpe_distributor (
     output reg          setup_request,
     output reg  [4:0]   setup_tx,
     output reg  [4:0]   setup_ty,
-    output reg          setup_first,
+    output reg          setup_slot,
+    output reg          setup_new_frame,
     input  wire         setup_done,
     input  wire [31:0]  a0x,
     input  wire [31:0]  a0y,
@@ -47,25 +48,66 @@ module dpe_distributor (
     localparam ENGINES   = 6;
     localparam DEPTH     = 10;
     localparam CREDITS   = 8;
-    localparam BEAT_BITS = 259;
+    localparam BEAT_BITS = 258;
 
     // Stagger of first tiles, in core cycles per engine
     localparam [12:0] STAGGER     = 13'd1100;
     localparam [12:0] STAGGER_END = 13'd5500;
 
-    localparam [1:0] HEADER_IDLE = 2'd0;
-    localparam [1:0] HEADER_WAIT = 2'd1;
-    localparam [1:0] HEADER_SEND = 2'd2;
+    localparam [1:0] HEADER_IDLE  = 2'd0;
+    localparam [1:0] HEADER_WAIT  = 2'd1;
+    localparam [1:0] HEADER_SEND  = 2'd2;
+    localparam [1:0] HEADER_FETCH = 2'd3;
 
     // Input handshake
     reg  tready_q;
-    wire accept      = s_axis_tvalid & s_axis_tready;
-    wire bad_dest    = s_axis_tdest[2] & s_axis_tdest[1];
-    wire beat_header = s_axis_tuser[0];
+    wire accept = s_axis_tvalid & s_axis_tready;
 
     assign s_axis_tready = tready_q & core_ready_rst_n;
 
-    wire [BEAT_BITS-1:0] beat_in = {s_axis_tlast, s_axis_tuser[1], s_axis_tuser[0], s_axis_tdata};
+    // Input register
+    // Every port goes to this register alone, except the few gates that start
+    // the stagger in the cycle after a frame's first header. The header and
+    // last flags are kept twice, once for the 60 buffer entries and once for
+    // the control logic.
+    reg         in_valid_q;
+    reg [255:0] in_data_q;
+    reg [2:0]   in_dest_q;
+    reg         in_header_q;
+    reg         in_first_q;
+    reg         in_last_q;
+    reg         stored_header_q;
+    reg         stored_last_q;
+    wire        in_clk;
+
+    cell_clock_gate u_in_gate (
+        .clk         (core_clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (in_clk)
+    );
+
+    always @(posedge in_clk) begin
+        in_data_q       <= s_axis_tdata;
+        in_dest_q       <= s_axis_tdest;
+        in_header_q     <= s_axis_tuser[0];
+        in_first_q      <= s_axis_tuser[1];
+        in_last_q       <= s_axis_tlast;
+        stored_header_q <= s_axis_tuser[0];
+        stored_last_q   <= s_axis_tlast;
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            in_valid_q <= 1'b0;
+        end else begin
+            in_valid_q <= accept;
+        end
+    end
+
+    wire in_bad = in_dest_q[2] & in_dest_q[1];
+
+    wire [BEAT_BITS-1:0] beat_in = {stored_last_q, stored_header_q, in_data_q};
 
     // Bad destination event, held two cycles for the register clock
     reg [1:0] bad_event_q;
@@ -74,15 +116,33 @@ module dpe_distributor (
         if (!core_rst_n) begin
             bad_event_q <= 2'b00;
         end else begin
-            bad_event_q <= {bad_event_q[0], accept & bad_dest};
+            bad_event_q <= {bad_event_q[0], in_valid_q & in_bad};
         end
     end
 
     assign bad_destination = |bad_event_q;
 
+    // Frame numbers
+    // Each header takes the number of its frame in stream order. The header
+    // unit lets through headers of the newest frame at setup, of the frame
+    // before it, and of the next frame once no header of the frame before is
+    // left, so setup never needs more than two frames at once.
+    reg  [2:0] stream_frame_q;
+    reg  [2:0] setup_frame_q;
+    wire       in_frame_header = in_valid_q & in_header_q & ~in_bad;
+    wire [2:0] header_frame    = in_first_q ? stream_frame_q + 3'd1 : stream_frame_q;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            stream_frame_q <= 3'd0;
+        end else if (in_frame_header) begin
+            stream_frame_q <= header_frame;
+        end
+    end
+
     // Stagger timer, started by the first header of a frame
     reg  [12:0] timer_q;
-    wire        frame_start = accept & beat_header & s_axis_tuser[1] & ~bad_dest;
+    wire        frame_start = accept & s_axis_tuser[0] & s_axis_tuser[1] & ~(s_axis_tdest[2] & s_axis_tdest[1]);
     wire [12:0] timer_step  = (timer_q != STAGGER_END) ? timer_q + 13'd1 : timer_q;
 
     always @(posedge core_clk) begin
@@ -106,9 +166,16 @@ module dpe_distributor (
     // Per-engine signals seen by the header unit
     wire [ENGINES-1:0] header_wanted;
     wire [ENGINES-1:0] credit_ok;
-    wire [ENGINES*19-1:0] head_fields;
+    wire [ENGINES*18-1:0] head_fields;
+    wire [ENGINES-1:0] waiting;
+    wire [ENGINES*3-1:0] waiting_frame;
     wire [ENGINES-1:0] count_room;
     wire [ENGINES-1:0] count_full;
+    reg  [ENGINES-1:0] header_allowed;
+    reg  [ENGINES-1:0] allowed_q;
+    reg  [ENGINES-1:0] frame_next_q;
+    reg                pick_valid;
+    reg  [2:0]         pick;
 
     wire header_sending  = (header_state_q == HEADER_SEND) & credit_ok[owner_q];
     wire header_finished = header_sending & (header_beat_q == 4'd8);
@@ -137,17 +204,45 @@ module dpe_distributor (
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
 
             // Discard after reset up to the next header
-            reg discard_q;
-            wire for_engine = accept & (s_axis_tdest == e);
-            wire store      = for_engine & (~discard_q | beat_header);
+            reg  discard_q;
+            wire for_engine = in_valid_q & (in_dest_q == e);
+            wire store      = for_engine & (~discard_q | in_header_q);
 
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
                     discard_q <= 1'b1;
-                end else if (for_engine && beat_header) begin
+                end else if (for_engine && in_header_q) begin
                     discard_q <= 1'b0;
                 end
             end
+
+            // Header waiting for setup, and its frame
+            // A tile is longer than the buffer, so a buffer holds one header
+            // at most.
+            reg       waiting_q;
+            reg       settled_q;
+            reg [2:0] frame_q;
+            wire      picked_here = (header_state_q == HEADER_IDLE) & pick_valid & (pick == e);
+
+            always @(posedge core_clk) begin
+                if (!core_rst_n) begin
+                    waiting_q <= 1'b0;
+                    settled_q <= 1'b0;
+                end else begin
+                    if (store && in_header_q) begin
+                        waiting_q <= 1'b1;
+                    end else if (picked_here) begin
+                        waiting_q <= 1'b0;
+                    end
+                    settled_q <= waiting_q & ~picked_here;
+                end
+                if (store && in_header_q) begin
+                    frame_q <= header_frame;
+                end
+            end
+
+            assign waiting[e]              = waiting_q;
+            assign waiting_frame[3*e +: 3] = frame_q;
 
             // Buffer entries, each clocked only when written
             reg  [3:0] write_ptr_q;
@@ -177,10 +272,10 @@ module dpe_distributor (
             wire [BEAT_BITS-1:0] head        = entry_data[read_ptr_q];
             wire                 head_valid  = fill_q != 4'd0;
             wire                 head_header = head[256];
-            wire                 head_last   = head[258];
+            wire                 head_last   = head[257];
 
-            assign header_wanted[e]        = head_valid & head_header;
-            assign head_fields[19*e +: 19] = {head[257], head[17:0]};
+            assign header_wanted[e]        = head_valid & head_header & settled_q & allowed_q[e];
+            assign head_fields[18*e +: 18] = head[17:0];
 
             // Conversion state
             reg       in_tile_q;
@@ -242,17 +337,14 @@ module dpe_distributor (
             end
 
             // Buffer pointers and fill
-            // The room and full flags are worked out for both outcomes of the
-            // input handshake, so that the port only selects between them.
-            wire [3:0] fill_kept = fill_q - {3'd0, pop};
-            wire [3:0] fill_next = core_rst_n ? (fill_kept + {3'd0, store}) : 4'd0;
-            wire       room_kept   = fill_kept <= 4'd2;
-            wire       room_stored = fill_kept <= 4'd1;
-            wire       full_kept   = fill_kept == DEPTH;
-            wire       full_stored = fill_kept == DEPTH - 1;
+            // The beat taken at the port in this cycle is not counted yet, so
+            // dest_ready asks for room for nine beats and tready for two.
+            // tready leaves the pop out, which can only lower it early.
+            wire [3:0] fill_next   = core_rst_n ? (fill_q - {3'd0, pop} + {3'd0, store}) : 4'd0;
+            wire [3:0] fill_stored = fill_q + {3'd0, store};
 
-            assign count_room[e] = ~core_rst_n | (store ? room_stored : room_kept);
-            assign count_full[e] = core_rst_n & (store ? full_stored : full_kept);
+            assign count_room[e] = fill_next <= 4'd1;
+            assign count_full[e] = core_rst_n & (fill_stored > DEPTH - 2);
 
             always @(posedge core_clk) begin
                 fill_q <= fill_next;
@@ -270,14 +362,34 @@ module dpe_distributor (
             end
 
             // Destination ready, held low for the stagger
+            // Only engines between packets when the frame's first header is
+            // taken are held. An engine still receiving a tile keeps its place.
             reg  dest_ready_q;
             wire stagger_hold;
 
             if (e == 0) begin : first
                 assign stagger_hold = 1'b0;
             end else begin : later
-                wire hold_running = core_rst_n & (timer_step < STAGGER * e);
-                assign stagger_hold = frame_start | hold_running;
+                reg  receiving_q;
+                reg  hold_q;
+                wire between_packets = for_engine ? in_last_q : ~receiving_q;
+                wire hold_start      = frame_start & between_packets;
+
+                always @(posedge core_clk) begin
+                    if (!core_rst_n) begin
+                        receiving_q <= 1'b0;
+                        hold_q      <= 1'b0;
+                    end else begin
+                        if (for_engine) begin
+                            receiving_q <= ~in_last_q;
+                        end
+                        if (frame_start) begin
+                            hold_q <= between_packets;
+                        end
+                    end
+                end
+
+                assign stagger_hold = hold_start | (hold_q & (timer_step < STAGGER * e));
             end
 
             always @(posedge core_clk) begin
@@ -332,9 +444,37 @@ module dpe_distributor (
         tready_q <= core_ready_rst_n & ~(|count_full);
     end
 
+    // Frames that setup can take
+    // The flags are registered. A header waits a cycle before it can be
+    // picked, so that its own flag has been worked out, and setup_frame_q
+    // changes only while the header unit is busy with a header.
+    wire [2:0] frame_before = setup_frame_q - 3'd1;
+    wire [2:0] frame_after  = setup_frame_q + 3'd1;
+    reg        before_waiting;
+    integer    k;
+
+    always @(*) begin
+        before_waiting = 1'b0;
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            if (waiting[k] && waiting_frame[3*k +: 3] == frame_before) begin
+                before_waiting = 1'b1;
+            end
+        end
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            header_allowed[k] = (waiting_frame[3*k +: 3] == setup_frame_q)
+                              | (waiting_frame[3*k +: 3] == frame_before)
+                              | ((waiting_frame[3*k +: 3] == frame_after) & ~before_waiting);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        allowed_q <= header_allowed;
+        for (k = 0; k < ENGINES; k = k + 1) begin
+            frame_next_q[k] <= waiting_frame[3*k +: 3] == frame_after;
+        end
+    end
+
     // Round-robin pick among headers waiting for setup
-    reg       pick_valid;
-    reg [2:0] pick;
     reg [3:0] position;
     reg [2:0] candidate;
     integer   j;
@@ -352,16 +492,20 @@ module dpe_distributor (
         end
     end
 
-    // Header fields of the picked engine
-    wire [18:0] picked     = head_fields[19*pick +: 19];
-    wire [4:0]  picked_tx  = picked[4:0];
-    wire [4:0]  picked_ty  = picked[9:5];
-    wire        picked_eye = picked[10];
-    wire [6:0]  picked_count = picked[17:11];
-    wire        picked_first = picked[18];
-    wire [15:0] picked_tile  = (picked_eye ? 16'd324 : 16'd0) + {11'd0, picked_ty} * 16'd18 + {11'd0, picked_tx};
-
     // Header unit
+    // The pick and the setup request are a cycle apart, so that the header
+    // fields are fetched from the buffer of the engine already picked.
+    reg [17:0] fetched;
+    reg        fetched_slot;
+    reg        fetched_next;
+    reg        setup_eye;
+
+    always @(*) begin
+        fetched      = head_fields[18*owner_q +: 18];
+        fetched_slot = waiting_frame[3*owner_q];
+        fetched_next = frame_next_q[owner_q];
+    end
+
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             header_state_q <= HEADER_IDLE;
@@ -369,15 +513,22 @@ module dpe_distributor (
             header_beat_q  <= 4'd0;
             round_robin_q  <= 3'd0;
             setup_request  <= 1'b0;
+            setup_frame_q  <= 3'd0;
         end else begin
             setup_request <= 1'b0;
             case (header_state_q)
                 HEADER_IDLE: begin
                     if (pick_valid) begin
-                        header_state_q <= HEADER_WAIT;
+                        header_state_q <= HEADER_FETCH;
                         owner_q        <= pick;
                         round_robin_q  <= (pick == ENGINES - 1) ? 3'd0 : pick + 3'd1;
-                        setup_request  <= 1'b1;
+                    end
+                end
+                HEADER_FETCH: begin
+                    header_state_q <= HEADER_WAIT;
+                    setup_request  <= 1'b1;
+                    if (fetched_next) begin
+                        setup_frame_q <= frame_after;
                     end
                 end
                 HEADER_WAIT: begin
@@ -399,14 +550,21 @@ module dpe_distributor (
         end
     end
 
+    // Fields of the header in progress
     always @(posedge core_clk) begin
-        if (header_state_q == HEADER_IDLE && pick_valid) begin
-            setup_tx      <= picked_tx;
-            setup_ty      <= picked_ty;
-            setup_first   <= picked_first;
-            tile_number_q <= picked_tile;
-            count_q       <= picked_count;
+        if (header_state_q == HEADER_FETCH) begin
+            setup_tx        <= fetched[4:0];
+            setup_ty        <= fetched[9:5];
+            setup_eye       <= fetched[10];
+            count_q         <= fetched[17:11];
+            setup_slot      <= fetched_slot;
+            setup_new_frame <= fetched_next;
         end
+    end
+
+    // Tile number, ready long before beat 0 is sent
+    always @(posedge core_clk) begin
+        tile_number_q <= (setup_eye ? 16'd324 : 16'd0) + {11'd0, setup_ty} * 16'd18 + {11'd0, setup_tx};
     end
 
 endmodule

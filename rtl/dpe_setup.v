@@ -15,7 +15,8 @@ module dpe_setup (
     input  wire         request,
     input  wire [4:0]   request_tx,
     input  wire [4:0]   request_ty,
-    input  wire         request_first,
+    input  wire         request_slot,
+    input  wire         request_new_frame,
     output reg          done,
 
     output reg  [31:0]  a0x,
@@ -101,6 +102,7 @@ module dpe_setup (
     localparam [4:0] B_V0    = 5'd16;
     localparam [4:0] B_OX    = 5'd17;
     localparam [4:0] B_OY    = 5'd18;
+    localparam [4:0] B_ZERO  = 5'd31;
 
     // Destinations
     localparam [4:0] D_W20 = 5'd0;
@@ -134,7 +136,7 @@ module dpe_setup (
     localparam [5:0] TILE_START  = 6'd35;
 
     // Active pose and intrinsics, loaded from the pending copy
-    wire         load = request & request_first & pending & core_rst_n;
+    wire         load = request & request_new_frame & pending & core_rst_n;
     wire         active_clk;
     reg  [575:0] active_q;
 
@@ -179,7 +181,7 @@ module dpe_setup (
             frame_event_q <= 2'b00;
         end else begin
             pose_event_q  <= {pose_event_q[0], load};
-            frame_event_q <= {frame_event_q[0], request & request_first};
+            frame_event_q <= {frame_event_q[0], request & request_new_frame};
         end
         if (load) begin
             pose_taken_epoch <= commit_epoch;
@@ -223,7 +225,7 @@ module dpe_setup (
     always @(*) begin
         op_kind  = KIND_MUL;
         op_a     = 5'd0;
-        op_b     = 5'd0;
+        op_b     = B_ZERO;
         op_neg   = 1'b0;
         op_shift = SHIFT_NONE;
         op_first = 1'b0;
@@ -306,32 +308,53 @@ module dpe_setup (
         endcase
     end
 
-    // Frame temporaries and results
+    // Frame temporaries
     reg [31:0] w20_q;
     reg [31:0] w21_q;
     reg [63:0] w22_q;
     reg [31:0] wr0_q;
     reg [31:0] wr1_q;
     reg [63:0] wr2_q;
-    reg [31:0] m00_q;
-    reg [31:0] m01_q;
-    reg [31:0] m02_q;
-    reg [31:0] m10_q;
-    reg [31:0] m11_q;
-    reg [31:0] m12_q;
-    reg [31:0] m20_q;
-    reg [31:0] m21_q;
-    reg [31:0] m22_q;
-    reg [47:0] ft0_q;
-    reg [47:0] ft1_q;
+
+    // Frame results, one slot for each of two frames
+    // A tile of the previous frame can reach setup after the next frame has
+    // started, so each slot keeps M, T0, T1 and t2 of its own frame.
+    reg        slot_q;
+    reg [31:0] m00_q [0:1];
+    reg [31:0] m01_q [0:1];
+    reg [31:0] m02_q [0:1];
+    reg [31:0] m10_q [0:1];
+    reg [31:0] m11_q [0:1];
+    reg [31:0] m12_q [0:1];
+    reg [31:0] m20_q [0:1];
+    reg [31:0] m21_q [0:1];
+    reg [31:0] m22_q [0:1];
+    reg [47:0] ft0_q [0:1];
+    reg [47:0] ft1_q [0:1];
+    reg [31:0] t2_q  [0:1];
+
+    wire [31:0] m00     = m00_q[slot_q];
+    wire [31:0] m01     = m01_q[slot_q];
+    wire [31:0] m02     = m02_q[slot_q];
+    wire [31:0] m10     = m10_q[slot_q];
+    wire [31:0] m11     = m11_q[slot_q];
+    wire [31:0] m12     = m12_q[slot_q];
+    wire [31:0] m20     = m20_q[slot_q];
+    wire [31:0] m21     = m21_q[slot_q];
+    wire [31:0] m22     = m22_q[slot_q];
+    wire [47:0] ft0     = ft0_q[slot_q];
+    wire [47:0] ft1     = ft1_q[slot_q];
+    wire [31:0] tile_t2 = t2_q[slot_q];
+
+    // Tile temporaries
     reg [31:0] ta0_q;
     reg [31:0] ta1_q;
     reg [31:0] ta2_q;
 
     // Sequencer
-    reg running_q;
-    reg finishing_q;
-    reg matrix_valid_q;
+    reg       running_q;
+    reg       finishing_q;
+    reg [1:0] slot_valid_q;
     reg s1_valid_q;
     reg s2_valid_q;
     reg s3_valid_q;
@@ -345,18 +368,18 @@ module dpe_setup (
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            running_q      <= 1'b0;
-            finishing_q    <= 1'b0;
-            matrix_valid_q <= 1'b0;
-            done           <= 1'b0;
-            pc_q           <= FRAME_START;
+            running_q    <= 1'b0;
+            finishing_q  <= 1'b0;
+            slot_valid_q <= 2'b00;
+            done         <= 1'b0;
+            pc_q         <= FRAME_START;
         end else begin
             done <= 1'b0;
             if (request) begin
                 running_q <= 1'b1;
-                if (load || !matrix_valid_q) begin
-                    pc_q           <= FRAME_START;
-                    matrix_valid_q <= 1'b0;
+                if (request_new_frame || !slot_valid_q[request_slot]) begin
+                    pc_q                       <= FRAME_START;
+                    slot_valid_q[request_slot] <= 1'b0;
                 end else begin
                     pc_q <= TILE_START;
                 end
@@ -367,10 +390,16 @@ module dpe_setup (
                     finishing_q <= 1'b1;
                 end
             end else if (finishing_q && !in_flight) begin
-                finishing_q    <= 1'b0;
-                matrix_valid_q <= 1'b1;
-                done           <= 1'b1;
+                finishing_q          <= 1'b0;
+                slot_valid_q[slot_q] <= 1'b1;
+                done                 <= 1'b1;
             end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (request) begin
+            slot_q <= request_slot;
         end
     end
 
@@ -408,14 +437,14 @@ module dpe_setup (
             A_WR1:   operand_a = wr1_q;
             A_W20:   operand_a = w20_q;
             A_W21:   operand_a = w21_q;
-            A_M00:   operand_a = m00_q;
-            A_M01:   operand_a = m01_q;
-            A_M10:   operand_a = m10_q;
-            A_M11:   operand_a = m11_q;
-            A_M20:   operand_a = m20_q;
-            A_M21:   operand_a = m21_q;
+            A_M00:   operand_a = m00;
+            A_M01:   operand_a = m01;
+            A_M10:   operand_a = m10;
+            A_M11:   operand_a = m11;
+            A_M20:   operand_a = m20;
+            A_M21:   operand_a = m21;
             A_TA2:   operand_a = ta2_q;
-            A_T2:    operand_a = t2;
+            A_T2:    operand_a = tile_t2;
             default: operand_a = 32'd0;
         endcase
     end
@@ -453,7 +482,7 @@ module dpe_setup (
     reg [10:0] s3_control_q;
     reg [10:0] s4_control_q;
     reg [10:0] s5_control_q;
-    reg [10:0] s6_control_q;
+    reg [9:5]  s6_control_q;
 
     wire [10:0] op_control = {op_kind, op_neg, op_shift, op_first, op_last, op_a};
 
@@ -465,15 +494,15 @@ module dpe_setup (
         s3_control_q <= s2_control_q;
         s4_control_q <= s3_control_q;
         s5_control_q <= s4_control_q;
-        s6_control_q <= s5_control_q;
+        s6_control_q <= s5_control_q[9:5];
     end
 
-    wire       s6_kind  = s6_control_q[10];
+    wire       s5_kind  = s5_control_q[10];
     wire       s6_neg   = s6_control_q[9];
     wire [1:0] s6_shift = s6_control_q[8:7];
     wire       s6_first = s6_control_q[6];
     wire       s6_last  = s6_control_q[5];
-    wire [4:0] s6_add   = s6_control_q[4:0];
+    wire [4:0] s5_add   = s5_control_q[4:0];
 
     reg [4:0] s1_dest_q;
     reg [4:0] s2_dest_q;
@@ -523,8 +552,17 @@ module dpe_setup (
 
     // Accumulate
 
+    // Addends are chosen a stage early, so that the slot select and the
+    // addend choice stay out of the accumulator's cycle. Every addend was
+    // stored before its operation issued. An addition multiplies by zero and
+    // a product has a zero addend, so the two terms are simply ORed.
     reg [63:0] shifted;
     reg [63:0] addend;
+    reg [63:0] addend_q;
+
+    always @(posedge core_clk) begin
+        addend_q <= (s5_kind == KIND_ADD) ? addend : 64'd0;
+    end
 
     always @(*) begin
         case (s6_shift)
@@ -536,19 +574,19 @@ module dpe_setup (
     end
 
     always @(*) begin
-        case (s6_add)
+        case (s5_add)
             ADD_R02: addend = {{32{r02[31]}}, r02};
             ADD_R12: addend = {{32{r12[31]}}, r12};
             ADD_R22: addend = {{32{r22[31]}}, r22};
-            ADD_M02: addend = {{32{m02_q[31]}}, m02_q};
-            ADD_M12: addend = {{32{m12_q[31]}}, m12_q};
-            ADD_M22: addend = {{32{m22_q[31]}}, m22_q};
-            ADD_M00: addend = {{32{m00_q[31]}}, m00_q};
-            ADD_M10: addend = {{32{m10_q[31]}}, m10_q};
-            ADD_M01: addend = {{32{m01_q[31]}}, m01_q};
-            ADD_M11: addend = {{32{m11_q[31]}}, m11_q};
-            ADD_FT0: addend = {{16{ft0_q[47]}}, ft0_q};
-            ADD_FT1: addend = {{16{ft1_q[47]}}, ft1_q};
+            ADD_M02: addend = {{32{m02[31]}}, m02};
+            ADD_M12: addend = {{32{m12[31]}}, m12};
+            ADD_M22: addend = {{32{m22[31]}}, m22};
+            ADD_M00: addend = {{32{m00[31]}}, m00};
+            ADD_M10: addend = {{32{m10[31]}}, m10};
+            ADD_M01: addend = {{32{m01[31]}}, m01};
+            ADD_M11: addend = {{32{m11[31]}}, m11};
+            ADD_FT0: addend = {{16{ft0[47]}}, ft0};
+            ADD_FT1: addend = {{16{ft1[47]}}, ft1};
             ADD_TA0: addend = {{32{ta0_q[31]}}, ta0_q};
             ADD_TA1: addend = {{32{ta1_q[31]}}, ta1_q};
             default: addend = 64'd0;
@@ -556,7 +594,7 @@ module dpe_setup (
     end
 
     reg  [63:0] accumulator_q;
-    wire [63:0] term        = (s6_kind == KIND_ADD) ? addend : shifted;
+    wire [63:0] term        = addend_q | shifted;
     wire [63:0] base        = s6_first ? 64'd0 : accumulator_q;
     wire [63:0] signed_term = term ^ {64{s6_neg}};
 
@@ -571,20 +609,20 @@ module dpe_setup (
     always @(posedge core_clk) begin
         if (store_valid_q) begin
             case (store_dest_q)
-                D_W20: begin w20_q <= accumulator_q[31:0]; m20_q <= accumulator_q[45:14]; end
-                D_W21: begin w21_q <= accumulator_q[31:0]; m21_q <= accumulator_q[45:14]; end
-                D_W22: begin w22_q <= accumulator_q; m22_q <= accumulator_q[45:14]; end
+                D_W20: begin w20_q <= accumulator_q[31:0]; m20_q[slot_q] <= accumulator_q[45:14]; end
+                D_W21: begin w21_q <= accumulator_q[31:0]; m21_q[slot_q] <= accumulator_q[45:14]; end
+                D_W22: begin w22_q <= accumulator_q; m22_q[slot_q] <= accumulator_q[45:14]; end
                 D_WR0: wr0_q <= accumulator_q[31:0];
                 D_WR1: wr1_q <= accumulator_q[31:0];
                 D_WR2: wr2_q <= accumulator_q;
-                D_M00: m00_q <= accumulator_q[61:30];
-                D_M01: m01_q <= accumulator_q[61:30];
-                D_M02: m02_q <= accumulator_q[61:30];
-                D_M10: m10_q <= accumulator_q[61:30];
-                D_M11: m11_q <= accumulator_q[61:30];
-                D_M12: m12_q <= accumulator_q[61:30];
-                D_FT0: ft0_q <= accumulator_q[63:16];
-                D_FT1: ft1_q <= accumulator_q[63:16];
+                D_M00: m00_q[slot_q] <= accumulator_q[61:30];
+                D_M01: m01_q[slot_q] <= accumulator_q[61:30];
+                D_M02: m02_q[slot_q] <= accumulator_q[61:30];
+                D_M10: m10_q[slot_q] <= accumulator_q[61:30];
+                D_M11: m11_q[slot_q] <= accumulator_q[61:30];
+                D_M12: m12_q[slot_q] <= accumulator_q[61:30];
+                D_FT0: begin ft0_q[slot_q] <= accumulator_q[63:16]; t2_q[slot_q] <= t2; end
+                D_FT1: ft1_q[slot_q] <= accumulator_q[63:16];
                 D_TA0: ta0_q <= accumulator_q[31:0];
                 D_TA1: ta1_q <= accumulator_q[31:0];
                 D_TA2: ta2_q <= accumulator_q[31:0];
@@ -605,8 +643,8 @@ module dpe_setup (
     // These stay valid while the distributor sends them, because the next
     // request comes only after the header has gone.
     assign a0z = ta2_q;
-    assign duz = m20_q;
-    assign dvz = m21_q;
-    assign ttz = {{16{t2[31]}}, t2};
+    assign duz = m20;
+    assign dvz = m21;
+    assign ttz = {{16{tile_t2[31]}}, tile_t2};
 
 endmodule

@@ -7,89 +7,132 @@ module dpe_setup_multiplier (
     output reg  signed [65:0] product
 );
 
-    // Stage 1: the multiples of a that a 2-bit digit selects
-    reg signed [31:0] a_q;
-    reg signed [33:0] triple_q;
-    reg        [32:0] b_q;
+    // Stage 1: the multiples of a and the digit selects of b
+    // b is cut into fifteen unsigned 2-bit digits and a signed 3-bit top
+    // digit, b[32:30]. The selects are registered one-hot, so that stage 2 is
+    // an AND-OR choice in front of its adder. Every stage 1 register is kept
+    // twice to halve its load: a and its multiples once for each half of the
+    // digits, the selects once for each half of the partial's bits.
+    reg signed [31:0] a_q [0:1];
+    reg signed [33:0] triple_q [0:1];
+    reg signed [32:0] minus_q;
+    reg signed [33:0] minus_triple_q;
+    reg        [14:0] one_q [0:1];
+    reg        [14:0] two_q [0:1];
+    reg        [14:0] three_q [0:1];
+    reg        [7:1]  top_q [0:1];
+
+    wire signed [33:0] triple       = {{2{a[31]}}, a} + {a[31], a, 1'b0};
+    wire signed [33:0] minus_triple = {{2{a[31]}}, a} + {~a, 2'b11} + 34'sd1;
+
+    integer c;
+    integer d;
 
     always @(posedge core_clk) begin
-        a_q      <= a;
-        triple_q <= {{2{a[31]}}, a} + {a[31], a, 1'b0};
-        b_q      <= b;
+        minus_q        <= -{a[31], a};
+        minus_triple_q <= minus_triple;
+        for (c = 0; c < 2; c = c + 1) begin
+            a_q[c]      <= a;
+            triple_q[c] <= triple;
+            for (d = 0; d < 15; d = d + 1) begin
+                one_q[c][d]   <= b[2*d +: 2] == 2'd1;
+                two_q[c][d]   <= b[2*d +: 2] == 2'd2;
+                three_q[c][d] <= b[2*d +: 2] == 2'd3;
+            end
+            for (d = 1; d < 8; d = d + 1) begin
+                top_q[c][d] <= b[32:30] == d[2:0];
+            end
+        end
     end
 
-    function signed [35:0] multiple;
-        input [1:0] digit;
-        input signed [31:0] single;
-        input signed [33:0] triple;
+    // Spread a pair of select copies over the bits of a partial
+    function [36:0] spread;
+        input [1:0] copies;
         begin
-            case (digit)
-                2'd0:    multiple = 36'sd0;
-                2'd1:    multiple = {{4{single[31]}}, single};
-                2'd2:    multiple = {{3{single[31]}}, single, 1'b0};
-                default: multiple = {{2{triple[33]}}, triple};
-            endcase
+            spread = {{18{copies[1]}}, {19{copies[0]}}};
         end
     endfunction
 
-    // Stage 2: a times each 4-bit digit of b, and the sign digit
-    reg signed [35:0] partial_q [0:7];
-    reg signed [32:0] partial_sign_q;
+    function [36:0] choose;
+        input [1:0]  one;
+        input [1:0]  two;
+        input [1:0]  three;
+        input [36:0] value1;
+        input [36:0] value2;
+        input [36:0] value3;
+        begin
+            choose = (spread(one) & value1) | (spread(two) & value2) | (spread(three) & value3);
+        end
+    endfunction
+
+    // Stage 2: a times each 4-bit digit, the top one signed
+    reg signed [36:0] partial_q [0:7];
+
+    wire [36:0] minus_single = {{4{minus_q[32]}}, minus_q};
+    wire [36:0] minus_double = {{3{minus_q[32]}}, minus_q, 1'b0};
+    wire [36:0] minus_thrice = {{3{minus_triple_q[33]}}, minus_triple_q};
+    wire [36:0] minus_four   = {{2{minus_q[32]}}, minus_q, 2'b00};
 
     genvar k;
     generate
         for (k = 0; k < 8; k = k + 1) begin : digit
-            wire signed [35:0] low  = multiple(b_q[4*k +: 2], a_q, triple_q);
-            wire signed [35:0] high = multiple(b_q[4*k + 2 +: 2], a_q, triple_q);
+            localparam H = k / 4;
+
+            // Multiples on 37 bits
+            wire [36:0] single  = {{5{a_q[H][31]}}, a_q[H]};
+            wire [36:0] double  = {{4{a_q[H][31]}}, a_q[H], 1'b0};
+            wire [36:0] triple3 = {{3{triple_q[H][33]}}, triple_q[H]};
+
+            // The high digit's multiple is shifted by two, so its top two
+            // bits fall off the 37-bit partial.
+            wire [36:0] low = choose({one_q[1][2*k], one_q[0][2*k]}, {two_q[1][2*k], two_q[0][2*k]},
+                                     {three_q[1][2*k], three_q[0][2*k]}, single, double, triple3);
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [36:0] high;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            if (k < 7) begin : plain
+                assign high = choose({one_q[1][2*k + 1], one_q[0][2*k + 1]}, {two_q[1][2*k + 1], two_q[0][2*k + 1]},
+                                     {three_q[1][2*k + 1], three_q[0][2*k + 1]}, single, double, triple3);
+            end else begin : signed_top
+                assign high = (spread({top_q[1][1], top_q[0][1]}) & single)
+                            | (spread({top_q[1][2], top_q[0][2]}) & double)
+                            | (spread({top_q[1][3], top_q[0][3]}) & triple3)
+                            | (spread({top_q[1][4], top_q[0][4]}) & minus_four)
+                            | (spread({top_q[1][5], top_q[0][5]}) & minus_thrice)
+                            | (spread({top_q[1][6], top_q[0][6]}) & minus_double)
+                            | (spread({top_q[1][7], top_q[0][7]}) & minus_single);
+            end
 
             always @(posedge core_clk) begin
-                partial_q[k] <= low + (high <<< 2);
+                partial_q[k] <= low + {high[34:0], 2'b00};
             end
         end
     endgenerate
 
-    always @(posedge core_clk) begin
-        partial_sign_q <= b_q[32] ? -{a_q[31], a_q} : 33'sd0;
-    end
+    // Stage 3: pairs of digits
+    reg signed [40:0] pair_q [0:3];
 
-    // Stage 3: three groups of three digits
-    reg signed [45:0] group0_q;
-    reg signed [45:0] group1_q;
-    reg        [41:0] group2_q;
-
-    function signed [45:0] place;
-        input signed [35:0] value;
-        input integer shift;
-        begin
-            place = {{10{value[35]}}, value} <<< shift;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : pair
+            always @(posedge core_clk) begin
+                pair_q[k] <= {{4{partial_q[2*k][36]}}, partial_q[2*k]} + {partial_q[2*k + 1], 4'd0};
+            end
         end
-    endfunction
+    endgenerate
 
-    // The top group is kept to 42 bits, the most that stays below bit 66
-    // after its shift.
-    wire signed [45:0] top_sign = {{13{partial_sign_q[32]}}, partial_sign_q} <<< 8;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [45:0] top_group = place(partial_q[6], 0) + place(partial_q[7], 4) + top_sign;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Stage 4: the low and high halves of b
+    reg signed [48:0] lower_q;
+    reg signed [48:0] upper_q;
 
     always @(posedge core_clk) begin
-        group0_q <= place(partial_q[0], 0) + place(partial_q[1], 4) + place(partial_q[2], 8);
-        group1_q <= place(partial_q[3], 0) + place(partial_q[4], 4) + place(partial_q[5], 8);
-        group2_q <= top_group[41:0];
-    end
-
-    // Stage 4: the two lower groups
-    reg signed [57:0] lower_q;
-    reg        [41:0] upper_q;
-
-    always @(posedge core_clk) begin
-        lower_q <= {{12{group0_q[45]}}, group0_q} + {group1_q, 12'd0};
-        upper_q <= group2_q;
+        lower_q <= {{8{pair_q[0][40]}}, pair_q[0]} + {pair_q[1], 8'd0};
+        upper_q <= {{8{pair_q[2][40]}}, pair_q[2]} + {pair_q[3], 8'd0};
     end
 
     // Stage 5: sum
     always @(posedge core_clk) begin
-        product <= {{8{lower_q[57]}}, lower_q} + {upper_q, 24'd0};
+        product <= {{17{lower_q[48]}}, lower_q} + {upper_q[48], upper_q, 16'd0};
     end
 
 endmodule

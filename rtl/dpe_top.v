@@ -136,7 +136,8 @@ module dpe_top (
     wire        setup_request;
     wire [4:0]  setup_tx;
     wire [4:0]  setup_ty;
-    wire        setup_first;
+    wire        setup_slot;
+    wire        setup_new_frame;
     wire        setup_done;
     wire [31:0] a0x;
     wire [31:0] a0y;
@@ -152,32 +153,33 @@ module dpe_top (
     wire [47:0] ttz;
 
     dpe_setup u_setup (
-        .core_clk         (core_clk),
-        .core_rst_n       (core_logic_rst_n),
-        .scan_en          (scan_en),
-        .pending_pose     (pending_pose),
-        .pending          (pending),
-        .commit_epoch     (commit_epoch),
-        .pose_taken       (pose_taken),
-        .pose_taken_epoch (pose_taken_epoch),
-        .frame_started    (frame_started),
-        .request          (setup_request),
-        .request_tx       (setup_tx),
-        .request_ty       (setup_ty),
-        .request_first    (setup_first),
-        .done             (setup_done),
-        .a0x              (a0x),
-        .a0y              (a0y),
-        .a0z              (a0z),
-        .dux              (dux),
-        .duy              (duy),
-        .duz              (duz),
-        .dvx              (dvx),
-        .dvy              (dvy),
-        .dvz              (dvz),
-        .ttx              (ttx),
-        .tty              (tty),
-        .ttz              (ttz)
+        .core_clk          (core_clk),
+        .core_rst_n        (core_logic_rst_n),
+        .scan_en           (scan_en),
+        .pending_pose      (pending_pose),
+        .pending           (pending),
+        .commit_epoch      (commit_epoch),
+        .pose_taken        (pose_taken),
+        .pose_taken_epoch  (pose_taken_epoch),
+        .frame_started     (frame_started),
+        .request           (setup_request),
+        .request_tx        (setup_tx),
+        .request_ty        (setup_ty),
+        .request_slot      (setup_slot),
+        .request_new_frame (setup_new_frame),
+        .done              (setup_done),
+        .a0x               (a0x),
+        .a0y               (a0y),
+        .a0z               (a0z),
+        .dux               (dux),
+        .duy               (duy),
+        .duz               (duz),
+        .dvx               (dvx),
+        .dvy               (dvy),
+        .dvz               (dvz),
+        .ttx               (ttx),
+        .tty               (tty),
+        .ttz               (ttz)
     );
 
     // Distributor
@@ -204,7 +206,8 @@ module dpe_top (
         .setup_request     (setup_request),
         .setup_tx          (setup_tx),
         .setup_ty          (setup_ty),
-        .setup_first       (setup_first),
+        .setup_slot        (setup_slot),
+        .setup_new_frame   (setup_new_frame),
         .setup_done        (setup_done),
         .a0x               (a0x),
         .a0y               (a0y),

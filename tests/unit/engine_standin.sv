@@ -9,6 +9,8 @@ package smoke_pkg;
     int answered [6];
     // Credit faults seen by the stand-ins
     int credit_faults;
+    // Cycles between freed entries: 0 for a random pace, below 0 for none
+    int credit_gap [6];
 endpackage
 
 module dpe_engine #(
@@ -37,6 +39,8 @@ module dpe_engine #(
     int credits;
     int results [$];
     int beat;
+    int cycle;
+    bit free_one;
     logic first_beat;
     logic was_reset = 1'b0;
     logic [15:0] tile;
@@ -53,8 +57,14 @@ module dpe_engine #(
         end
     end
 
-    // Take beats, free them at a random pace, return credits
+    // Take beats, free them at the pace asked for, return credits
     always @(posedge core_clk) begin
+        cycle++;
+        if (credit_gap[index] == 0) begin
+            free_one = ($urandom % 4) != 0;
+        end else begin
+            free_one = credit_gap[index] > 0 && (cycle % credit_gap[index]) == 0;
+        end
         dist_credit <= 1'b0;
         if (!core_rst_n) begin
             held       <= 0;
@@ -75,7 +85,7 @@ module dpe_engine #(
             if (held + (dist_valid ? 1 : 0) > 8) begin
                 credit_faults++;
             end
-            if (held + (dist_valid ? 1 : 0) > 0 && ($urandom % 4) != 0) begin
+            if (held + (dist_valid ? 1 : 0) > 0 && free_one) begin
                 dist_credit <= 1'b1;
                 held <= held + (dist_valid ? 1 : 0) - 1;
             end else begin

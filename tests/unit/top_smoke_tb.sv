@@ -454,21 +454,37 @@ module top_smoke_tb;
         m_axis_tready <= output_random_ready ? (($urandom % 4) != 0) : 1'b1;
     end
 
-    // Stagger check: engine e's ready stays low for 1,100 e cycles after the
-    // first header of a frame
+    // Stagger check
+    // Engines between packets when a frame's first header is taken stay not
+    // ready for 1,100 e cycles, unless a core reset comes first. An engine
+    // still receiving a tile is not held.
     int  cycles_since_frame = -1;
     int  stagger_faults;
+    int  kept_places;
+    bit  port_receiving [6];
+    bit  stagger_held [6];
 
     always @(posedge core_clk) begin
-        if (s_axis_tvalid && s_axis_tready && s_axis_tuser == 2'b11) begin
+        if (cycles_since_frame >= 0) begin
+            for (int e = 1; e < 6; e++) begin
+                if (s_axis_dest_ready[e] && cycles_since_frame + 1 < 1100 * e - 2) begin
+                    if (stagger_held[e]) stagger_faults++;
+                    else kept_places++;
+                end
+            end
+        end
+        if (!core_rst_n) begin
+            cycles_since_frame <= -1;
+        end else if (s_axis_tvalid && s_axis_tready && s_axis_tuser == 2'b11 && s_axis_tdest < 6) begin
             cycles_since_frame <= 0;
+            for (int e = 0; e < 6; e++) stagger_held[e] = !port_receiving[e];
         end else if (cycles_since_frame >= 0) begin
             cycles_since_frame <= cycles_since_frame + 1;
         end
-        if (cycles_since_frame >= 0) begin
-            for (int e = 1; e < 6; e++) begin
-                if (s_axis_dest_ready[e] && cycles_since_frame + 1 < 1100 * e - 2) stagger_faults++;
-            end
+        if (!core_rst_n) begin
+            port_receiving = '{default: 1'b0};
+        end else if (s_axis_tvalid && s_axis_tready && s_axis_tdest < 6) begin
+            port_receiving[s_axis_tdest] = !s_axis_tlast;
         end
     end
 
@@ -488,6 +504,13 @@ module top_smoke_tb;
     always @(posedge core_clk) begin
         core_up <= core_rst_n ? core_up + 1 : 0;
         if (checking && core_up > 8 && !s_axis_tready) tready_drops++;
+    end
+
+    // Tile columns in the order that setup takes them
+    int setup_order [$];
+
+    always @(posedge core_clk) begin
+        if (dut.u_setup.request) setup_order.push_back(int'(dut.u_setup.request_tx));
     end
 
     // Setup cycle counts
@@ -601,6 +624,7 @@ module top_smoke_tb;
     logic [31:0] value;
     int edges;
     int race_pending;
+    int late_first;
 
     initial begin
         pose_t identity;
@@ -804,6 +828,44 @@ module top_smoke_tb;
                  race_pending, race_hits);
         check(race_hits > 0, "a commit met the clear of an older load");
         check(tready_drops == 0, $sformatf("s_axis_tready never fell outside reset, %0d drops", tready_drops));
+
+        // A header of the previous frame that reaches setup late
+        $display("smoke: late header of the previous frame");
+        for (int e = 0; e < 6; e++) base[e] = received[e].size();
+        write_pose(poses[0]);
+        axil_write(COMMIT, 32'd1);
+        add_tile(5, 1, 2, 0, 4, 1, 0);
+        late_first = tile_engine.size() - 1;
+        add_tile(5, 2, 2, 0, 6, 0, 0);
+        while (sent_beats[late_first] < tile_beats(late_first) - 3) @(posedge core_clk);
+        credit_gap[5] = 64;
+        while (sent_beats[late_first + 1] == 0) @(posedge core_clk);
+        credit_gap[5] = -1;
+        $display("smoke: engine 5 stopped with the last header of frame A in its buffer");
+        do axil_read(STATUS, value); while (value[0]);
+        write_pose(poses[1]);
+        axil_write(COMMIT, 32'd1);
+        add_tile(0, 3, 2, 0, 8, 1, 1);
+        do axil_read(STATUS, value); while (value[0]);
+        $display("smoke: frame B took its pose at setup");
+        write_pose(poses[2]);
+        axil_write(COMMIT, 32'd1);
+        add_tile(1, 4, 2, 1, 1, 1, 2);
+        while (sent_beats[late_first + 3] == 0) @(posedge core_clk);
+        repeat (400) @(posedge core_clk);
+        expect_read(STATUS, 32'd1, "frame C waits while a header of frame A is left");
+        check(dut.u_distributor.engine[1].waiting_q === 1'b1, "header of frame C held from setup");
+        credit_gap[5] = 0;
+        wait (tiles_out == tile_engine.size() - 1);
+        repeat (20) @(posedge core_clk);
+        check_packets(late_first, late_first + 3, "late header of the previous frame");
+        check(setup_order[setup_order.size() - 3] == 3 && setup_order[setup_order.size() - 2] == 2
+              && setup_order[setup_order.size() - 1] == 4,
+              $sformatf("setup order of the last three tiles: %0d %0d %0d", setup_order[setup_order.size() - 3],
+                        setup_order[setup_order.size() - 2], setup_order[setup_order.size() - 1]));
+        expect_read(STATUS, 32'd0, "frame C took its pose");
+        check(stagger_faults == 0, $sformatf("dest_ready stagger, %0d faults", stagger_faults));
+        check(kept_places > 0, $sformatf("an engine receiving a tile kept its place at a frame start, %0d cycles", kept_places));
 
         // NoC link
         $display("smoke: NoC link");
