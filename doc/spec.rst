@@ -227,19 +227,23 @@ straight from flip-flops. An operation that would read in cycle ``w`` compares
 its word ``{y, x[5:1]}`` with every operation of both slots that read, or
 would have read, in cycles ``w - 1``, ``w - 2`` and ``w - 3``:
 
-- If one matches, the operation issues no read, and in cycle ``w + 2`` it
-  takes the new word of the youngest match in place of read data. The match
-  from ``w - 3`` is needed too, because that operation writes in cycle ``w``,
-  the same cycle in which the new one would read.
+- If one matches, the operation issues no read and does not stall, even when
+  its bank is being written for another word. In cycle ``w + 2`` it takes the
+  new word of the youngest match in place of read data. Each new word is kept
+  until two cycles after its write for this. The compares with ``w - 1`` and
+  ``w - 2`` are needed for a correct result. The compare with ``w - 3`` only
+  saves a stall: without it the operation would wait a cycle for the bank and
+  then read the new word.
 - If none matches, it reads its bank in cycle ``w``. If that bank is written
   in cycle ``w`` (by the operation that read in ``w - 3``), the operation
   stalls for a cycle instead.
 
 Lane 1 also waits while lane 0 is still pending on the same bank for a
-different word. It may issue while lane 0 waits for a bank that is being
+different word, and in the cycle in which lane 0 issues to that bank. It may issue while lane 0 waits for a bank that is being
 written. A pair leaves the input queue only when both of its splats have
 issued, so the lanes stay in step. The order of splats does not change the
-result, because each one is a minimum.
+result, because each one is a minimum. Merge samples issue one a cycle in
+slot 0 and are never joined.
 
 Merge
 -----
@@ -625,11 +629,23 @@ The splat and merge drive the fill bundle, propagation drives the drain
 bundle and control drives the clear bundle. The tile store connects each set
 to the bundle that control names for it.
 
-A set goes round fill, merge, drain and back. Control hands a set to the
-drain side once its merge has ended and the other set's drain has ended, and
-hands the luma memory of that tile with it. The ingress loads the next tile's
-samples, luma and window only into the set and luma memory that the fill side
-owns, and waits at the sample beats of a tile until both are free.
+A set goes round fill, merge, drain and back. Luma memory ``s`` always goes
+with bank set ``s``. Control hands a set to the drain side once its merge has
+ended and the other set's drain has ended, and the two sets swap sides in one
+cycle, so the fill side never holds two sets and the sample memory is free for
+the next tile. The tile number, range shift and confidences are kept with
+each set from the start of its fill, because the next header can arrive
+before the set's third pass. The ingress takes beats 0 to 8 of a packet at
+once and waits at beat 9 (the first sample beat, or the first luma beat when
+the tile has no samples) until the fill side owns a free set. After a reset,
+both sets belong to the clear, and set 0 then goes to the fill side.
+
+No beat or credit crosses a core reset. Every link register and credit count
+on both sides, the spine stages included, is reset or emptied by the four or
+more cycles of reset, in which no sender drives a beat.
+
+The protocol of the links and the set hand-over, and the splat pipeline cycle
+by cycle, are model-checked (doc/protocol_models.rst).
 
 Floorplan
 ---------

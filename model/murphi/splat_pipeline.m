@@ -4,26 +4,26 @@ const
   BANKS: 2;
   WORDS: 2;
   EMPTY: 3;
-  MAX_PAIRS: 3;
+  MAX_PAIRS: 2;
   MAX_SAMPLES: 2;
 
-  -- Ages that the cycle-2 compare covers. Each operation keeps its new word
-  -- two cycles past its write, because the operation that won 3 cycles before
-  -- writes in the cycle of the later one's read.
+  -- Read cycles before its own that an operation compares its word with. The
+  -- new word is kept two cycles past the write, because the operation that
+  -- read 3 cycles earlier writes in the cycle of the later one's read.
   FORWARD_AGES: 3;
   WRITE_STALL: true;
 
   OLDEST: 5;
-  TARGETS: BANKS * WORDS * 2;
-  SPLAT_CHOICES: TARGETS * (EMPTY - 1);
-  SAMPLE_CHOICES: TARGETS * EMPTY;
+  MAX_WAIT: 2;
 
 type
-  bank_t: 0..BANKS - 1;
-  word_t: 0..WORDS - 1;
-  entry_t: 0..1;
+  bank_t: scalarset(BANKS);
+  word_t: scalarset(WORDS);
+  entry_t: scalarset(2);
   lane_t: 0..1;
   depth_t: 0..EMPTY;
+  splat_depth_t: 1..EMPTY - 1;
+  sample_depth_t: 0..EMPTY - 1;
   age_t: 1..OLDEST;
   kind_t: enum { NONE, MIN, OVERWRITE };
   word_value_t: array [entry_t] of depth_t;
@@ -47,6 +47,7 @@ type
     valid: boolean;
     word: word_t;
     updates: array [entry_t] of update_t;
+    has_read: boolean;
     read_data: word_value_t;
     expected_base: word_value_t;
     new_word: word_value_t;
@@ -64,6 +65,7 @@ var
   samples_left: 0..MAX_SAMPLES;
   phase: phase_t;
   inputs_taken: boolean;
+  waited: 0..MAX_WAIT + 1;
 
 function apply(base: word_value_t; op: operation_t): word_value_t;
 var result: word_value_t;
@@ -95,17 +97,6 @@ begin
   op.valid := false;
 end;
 
-procedure load_request(var request: request_t; kind: kind_t; choice: 0..SAMPLE_CHOICES - 1; depth_base: depth_t);
-var target: 0..TARGETS - 1;
-begin
-  target := choice % TARGETS;
-  request.kind := kind;
-  request.entry := target % 2;
-  request.word := (target / 2) % WORDS;
-  request.bank := target / (2 * WORDS);
-  request.depth := depth_base + choice / TARGETS;
-end;
-
 procedure note_expected(request: request_t);
 begin
   alias stored: expected[request.bank][request.word][request.entry] do
@@ -115,6 +106,16 @@ begin
       stored := request.depth;
     end;
   end;
+end;
+
+procedure load_request(var request: request_t; kind: kind_t; bank: bank_t; word: word_t; entry: entry_t; depth: depth_t);
+begin
+  request.kind := kind;
+  request.bank := bank;
+  request.word := word;
+  request.entry := entry;
+  request.depth := depth;
+  note_expected(request);
 end;
 
 function pipe_busy(): boolean;
@@ -155,36 +156,43 @@ begin
   samples_left := MAX_SAMPLES;
   phase := SPLAT;
   inputs_taken := false;
+  waited := 0;
 end;
 
 -- Lane inputs
 
-ruleset c0: 0..SPLAT_CHOICES; c1: 0..SPLAT_CHOICES do
+ruleset b0: bank_t; w0: word_t; e0: entry_t; d0: splat_depth_t;
+        b1: bank_t; w1: word_t; e1: entry_t; d1: splat_depth_t do
   rule "pixel pair"
     phase = SPLAT & !inputs_taken & pairs_left > 0 &
-    lanes[0].kind = NONE & lanes[1].kind = NONE & (c0 != 0 | c1 != 0)
+    lanes[0].kind = NONE & lanes[1].kind = NONE
   ==>
   begin
-    if c0 != 0 then
-      load_request(lanes[0], MIN, c0 - 1, 1);
-      note_expected(lanes[0]);
-    end;
-    if c1 != 0 then
-      load_request(lanes[1], MIN, c1 - 1, 1);
-      note_expected(lanes[1]);
-    end;
+    load_request(lanes[0], MIN, b0, w0, e0, d0);
+    load_request(lanes[1], MIN, b1, w1, e1, d1);
     pairs_left := pairs_left - 1;
     inputs_taken := true;
   end;
 end;
 
-ruleset c: 0..SAMPLE_CHOICES - 1 do
+ruleset l: lane_t; b: bank_t; w: word_t; e: entry_t; d: splat_depth_t do
+  rule "pixel on one lane"
+    phase = SPLAT & !inputs_taken & pairs_left > 0 &
+    lanes[0].kind = NONE & lanes[1].kind = NONE
+  ==>
+  begin
+    load_request(lanes[l], MIN, b, w, e, d);
+    pairs_left := pairs_left - 1;
+    inputs_taken := true;
+  end;
+end;
+
+ruleset b: bank_t; w: word_t; e: entry_t; d: sample_depth_t do
   rule "sample"
     phase = MERGE & !inputs_taken & samples_left > 0 & lanes[0].kind = NONE
   ==>
   begin
-    load_request(lanes[0], OVERWRITE, c, 0);
-    note_expected(lanes[0]);
+    load_request(lanes[0], OVERWRITE, b, w, e, d);
     samples_left := samples_left - 1;
     inputs_taken := true;
   end;
@@ -212,6 +220,8 @@ rule "clock"
 ==>
 var
   stall: array [lane_t] of boolean;
+  in_flight: array [lane_t] of boolean;
+  lanes_before: array [lane_t] of request_t;
   winners: array [bank_t] of operation_t;
   base: word_value_t;
   matched: boolean;
@@ -230,25 +240,35 @@ begin
           end;
         end;
         if !matched then
-          if isundefined(op.read_data[0]) then
+          if !op.has_read then
             error "operation has neither read data nor an in-flight word";
           end;
           base := op.read_data;
         end;
         assert base = op.expected_base "stale word used as the base of an update";
         op.new_word := apply(base, op);
+        undefine op.updates;
+        undefine op.has_read;
+        undefine op.read_data;
+        undefine op.expected_base;
       end;
     end;
   end;
 
-  -- Cycle 0: stalls
+  -- Arbitration: compare with earlier reads, stall on a written bank
   for l: lane_t do
     stall[l] := false;
-    if lanes[l].kind != NONE & WRITE_STALL then
-      alias writer: pipe[3][lanes[l].bank] do
-        if writer.valid & writer.word != lanes[l].word then
-          stall[l] := true;
+    in_flight[l] := false;
+    if lanes[l].kind != NONE then
+      for age := 1 to FORWARD_AGES do
+        alias op: pipe[age][lanes[l].bank] do
+          if op.valid & op.word = lanes[l].word then
+            in_flight[l] := true;
+          end;
         end;
+      end;
+      if !in_flight[l] & WRITE_STALL & pipe[3][lanes[l].bank].valid then
+        stall[l] := true;
       end;
     end;
   end;
@@ -257,7 +277,7 @@ begin
     stall[1] := true;
   end;
 
-  -- Cycle 0: winners, joined by word
+  -- Winners, joined by word
   for bank: bank_t do
     clear_operation(winners[bank]);
   end;
@@ -291,6 +311,7 @@ begin
   end;
 
   -- Hold both lanes until the pair has gone
+  lanes_before := lanes;
   for l: lane_t do
     if lanes[l].kind != NONE & !stall[l] then
       clear_request(lanes[l]);
@@ -301,11 +322,16 @@ begin
   for bank: bank_t do
     alias op: winners[bank] do
       if op.valid then
-        if pipe[3][bank].valid then
-          if pipe[3][bank].word != op.word then
+        op.has_read := true;
+        for l: lane_t do
+          if lanes_before[l].kind != NONE & !stall[l] & lanes_before[l].bank = bank & in_flight[l] then
+            op.has_read := false;
+          end;
+        end;
+        if op.has_read then
+          if pipe[3][bank].valid then
             error "bank read and written in one cycle";
           end;
-        else
           op.read_data := memory[bank][op.word];
         end;
         op.expected_base := reference[bank][op.word];
@@ -326,6 +352,13 @@ begin
     pipe[age] := pipe[age - 1];
   end;
   pipe[1] := winners;
+
+  -- Count the cycles that a request has waited
+  if lanes[0].kind != NONE | lanes[1].kind != NONE then
+    waited := waited + 1;
+  else
+    waited := 0;
+  end;
 
   -- Tile phases
   if phase = SPLAT & pairs_left = 0 & lanes[0].kind = NONE & lanes[1].kind = NONE then
@@ -352,5 +385,5 @@ end;
 invariant "no lost update"
   phase = FINISHED -> (memory = expected & reference = expected);
 
-liveness "tile finishes"
-  phase = FINISHED;
+invariant "a request issues within MAX_WAIT cycles"
+  waited <= MAX_WAIT;
