@@ -1,0 +1,110 @@
+# Tool commands for the Makefile
+
+SYNTH_TOOL  := gatesyn
+LAYOUT_EXE  := /usr/local/bin/laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+KIT_LIBS    = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*))
+MACRO_LIBS  = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+zero_map = $(subst @,$(space),$(subst $(space),$(comma)$(space),$(foreach item,$(1),$(item):@0)))
+
+# Synthesis
+# $(1) top, $(2) file list, $(3) SDC, $(4) netlist, $(5) report folder,
+# $(6) black box module, $(7) its Liberty
+define run_synthesis
+	@echo "== synthesis of $(1)"
+	mkdir -p $(5)
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)" "$(7)" 2>&1 | tee $(5)/synth.log
+endef
+
+# Layout flow
+# $(1) level, $(2) netlist, $(3) SDC, $(4) work folder, then the flow's
+# targets and variables
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(4) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(2) \
+	SDC_FILE=$(CURDIR)/$(3) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_SETTINGS)
+
+# $(1) level, $(2) netlist, $(3) SDC
+define run_placement
+	@echo "== placement of $(1)"
+	rm -rf build/$(1)/place_flow
+	$(call flow_make,$(1),$(2),$(3),build/$(1)/place_flow) place 2>&1 | tee build/$(1)/place.log
+	EXPORT_DIR=$(CURDIR)/build/$(1) EXPORT_STAGE=3_place EXPORT_NAME=placed $(call flow_make,$(1),$(2),$(3),build/$(1)/place_flow) run RUN_SCRIPT=$(CURDIR)/scripts/export_layout.tcl RUN_LOG_NAME_STEM=export_placed 2>&1 | tee build/$(1)/export.log
+endef
+
+# $(1) level, $(2) netlist, $(3) SDC
+define run_final
+	@echo "== route and finish of $(1)"
+	rm -rf build/$(1)/final_flow
+	$(call flow_make,$(1),$(2),$(3),build/$(1)/final_flow) finish 2>&1 | tee build/$(1)/final.log
+	EXPORT_DIR=$(CURDIR)/build/$(1) EXPORT_STAGE=6_final EXPORT_NAME=final $(call flow_make,$(1),$(2),$(3),build/$(1)/final_flow) run RUN_SCRIPT=$(CURDIR)/scripts/export_layout.tcl RUN_LOG_NAME_STEM=export_final 2>&1 | tee build/$(1)/export.log
+	cp build/$(1)/final_flow/results/asap7/*/base/6_final.gds build/$(1)/$(1).gds
+endef
+
+# Timing and layout views of a block
+# Each corner's view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output times. The
+# driving cells come out of the stage's SDC first: they name the slow library,
+# which the other sessions lack, and they would count the port driver into
+# every arc of the view.
+# $(1) level, $(2) netlist, $(3) SDC, $(4) work folder, $(5) source stage,
+# $(6) views folder
+define run_abstract
+	@echo "== views of $(1) from $(5)"
+	sed -i '/^set_driving_cell/d' $(4)/results/asap7/*/base/$(5).sdc
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=slow 2>&1 | tee build/$(1)/abstract_slow.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=fast 2>&1 | tee build/$(1)/abstract_fast.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee build/$(1)/abstract_typical.log
+	cp $(4)/results/asap7/*/base/$(1).lef $(4)/results/asap7/*/base/$(1)_slow.lib \
+		$(4)/results/asap7/*/base/$(1)_fast.lib $(4)/results/asap7/*/base/$(1)_typical.lib $(6)/
+endef
+
+# Equivalence of a netlist with the RTL
+# $(1) top, $(2) file list, $(3) netlist, $(4) work folder, $(5) clocks,
+# $(6) black box module, $(7) synthesis stages, $(8) active-low resets
+define run_equivalence
+	@echo "== equivalence of $(1): $(3)"
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) $(if $(6),--blackbox $(6)) --remove-port scan_out -o $(4)/in/reference.v -f $(2) 2>&1 | tee $(4)/reference.log
+	python3 scripts/drop_port.py scan_out $(3) $(4)/in/netlist.v
+	cp -r $(7) $(4)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(call quoted_list,$(KIT_LIBS) $(MACRO_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(call quoted_list,$(5))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$(5)),echo "control_rule: off";) \
+	  $(if $(8),echo "reset: {$(call zero_map,$(8))}"; echo "reset_cycles: 12";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: report.json"; } > $(4)/job.yaml
+	cd $(4) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equivalence.log
+endef
+
+# Simulation of a bench in four states
+# $(1) bench top, $(2) file list, $(3) plusargs, $(4) log
+define run_simulation
+	@echo "== simulation of $(1) $(3)"
+	$(SIM_TOOL) sim -f $(2) --top $(1) --threads $(THREADS) $(3) 2>&1 | tee $(4)
+endef
