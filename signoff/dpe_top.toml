@@ -63,6 +63,12 @@ reason = "each reset input is released through a two-stage synchronizer on the c
 
 [[crossing]]
 scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, which every flip-flop ignores while scan_en is 0"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizers are bypassed and the tester drives the resets in step with its clocks"

@@ -1,0 +1,213 @@
+# Muhabura-DPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+export FLOW_HOME
+
+include tools/tools.mk
+
+ENGINE := build/dpe_engine
+TOP := build/dpe_top
+
+# Cells that layout steps may not add or resize to
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Where the top's flow finds the engine views
+FLOW_SETTINGS := ENGINE_VIEWS=$(CURDIR)/build/dpe_engine
+
+# RTL of each level, as its design description lists it
+design_files = $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null),$(sort $(wildcard rtl/*.v)))
+ENGINE_RTL = $(call design_files,dpe_engine)
+TOP_RTL = $(call design_files,dpe_top)
+
+# Engine views for the top
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_LAYOUT = $(if $(filter 6_final,$(ABSTRACT_STAGE)),final,placed)
+ABSTRACT_FLOW = $(if $(filter 6_final,$(ABSTRACT_STAGE)),final_flow,place_flow)
+ENGINE_LEF = $(ENGINE)/dpe_engine.lef
+ENGINE_LIB = $(wildcard $(ENGINE)/dpe_engine_slow.lib)
+
+# Record what a stage reads
+# The record is rewritten only when the content of the inputs or the settings
+# change, so a stage is not redone for a file that was only touched.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Last netlist of a level's flow
+last_netlist = $(or $(wildcard build/$(1)/final.v),$(wildcard build/$(1)/placed.v),build/$(1)/synth.v)
+
+.PHONY: all synth-engine synth-top place-engine place-top abstract final-engine final-top
+all: place-top
+
+# Synthesis of the engine
+synth-engine: $(ENGINE)/synth.v
+
+$(ENGINE)/synth.inputs: FORCE
+	$(call record_inputs,$(ENGINE_RTL) constraints/dpe_engine.func.sdc tools/synth.tcl,$(ENGINE_RTL))
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.inputs
+	printf '%s\n' $(ENGINE_RTL) > $(ENGINE)/rtl.f
+	$(call run_synthesis,dpe_engine,$(ENGINE)/rtl.f,constraints/dpe_engine.func.sdc,$@,$(ENGINE)/synth,,)
+
+# Synthesis of the top
+# The engines stay black boxes, timed by the engine views once they exist.
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.inputs: FORCE
+	$(call record_inputs,$(TOP_RTL) constraints/dpe_top.func.sdc tools/synth.tcl $(ENGINE_LIB),$(TOP_RTL) $(ENGINE_LIB))
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	printf '%s\n' $(TOP_RTL) > $(TOP)/rtl.f
+	$(call run_synthesis,dpe_top,$(TOP)/rtl.f,constraints/dpe_top.func.sdc,$@,$(TOP)/synth,dpe_engine,$(ENGINE_LIB))
+
+# Floorplan and placement
+place-engine: $(ENGINE)/placed.def
+
+$(ENGINE)/place.inputs: $(ENGINE)/synth.v FORCE
+	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+
+$(ENGINE)/placed.def: $(ENGINE)/place.inputs
+	$(call run_placement,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
+
+place-top: $(TOP)/placed.def
+
+$(TOP)/place.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+
+$(TOP)/placed.def: $(TOP)/place.inputs
+	$(call run_placement,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+
+# Engine views for the top
+abstract: $(ENGINE_LEF)
+
+$(ENGINE)/views.inputs: $(ENGINE)/$(ABSTRACT_LAYOUT).def FORCE
+	$(call record_inputs,$<,$(ABSTRACT_STAGE))
+
+$(ENGINE_LEF): $(ENGINE)/views.inputs
+	$(call run_abstract,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc,$(ENGINE)/$(ABSTRACT_FLOW),$(ABSTRACT_STAGE),$(ENGINE))
+
+# Routing and GDS
+final-engine: $(ENGINE)/final.def
+
+$(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
+	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+
+$(ENGINE)/final.def: $(ENGINE)/final.inputs
+	$(call run_final,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
+
+final-top: $(TOP)/final.def
+
+$(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+
+$(TOP)/final.def: $(TOP)/final.inputs
+	$(call run_final,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+
+# Checks of the placed levels
+.PHONY: early early-engine early-top floorplan-engine floorplan-top slack-engine slack-top
+early: early-engine early-top
+
+early-engine: $(ENGINE)/placed.def
+	signoff run signoff/dpe_engine.toml --early $< -j $(THREADS)
+
+early-top: $(TOP)/placed.def
+	signoff run signoff/dpe_top.toml --early $< -j $(THREADS)
+
+floorplan-engine: $(ENGINE)/placed.def
+	LAYOUT=$< LEVEL_CONFIG=flow/dpe_engine/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+
+floorplan-top: $(TOP)/placed.def
+	LAYOUT=$< LEVEL_CONFIG=flow/dpe_top/config.mk EXTRA_LEFS=$(ENGINE_LEF) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Negative slack, an illegal placement or an open supply fails unless
+# signoff/pending lists the level's slack.
+slack-engine slack-top: slack-%:
+	@echo "== placed design of dpe_$*"
+	@cat build/dpe_$*/placed_summary.txt
+	@grep -q '^placement ok' build/dpe_$*/placed_summary.txt
+	@grep -q '^supply ok' build/dpe_$*/placed_summary.txt
+	@awk '/^setup_slack_ps/ { exit !($$2 >= 0) }' build/dpe_$*/placed_summary.txt || grep '^dpe_$*:slack' signoff/pending
+
+# Equivalence of the last netlist with the RTL
+.PHONY: equiv equiv-engine equiv-top
+equiv: equiv-engine equiv-top
+
+equiv-engine:
+	$(call run_equivalence,dpe_engine,$(ENGINE)/rtl.f,$(call last_netlist,dpe_engine),$(ENGINE)/equiv,core_clk,,$(ENGINE)/synth/stages)
+
+equiv-top:
+	$(call run_equivalence,dpe_top,$(TOP)/rtl.f,$(call last_netlist,dpe_top),$(TOP)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n)
+
+# Four-state simulation of a bench run, as in: make sim LEVEL=dpe_engine TEST=+test=zero_motion
+.PHONY: sim
+LEVEL ?= dpe_top
+TEST ?= +test=workload
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json 2>/dev/null)
+bench_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json 2>/dev/null)
+
+sim:
+	mkdir -p build/$(LEVEL)/sim
+	printf '%s\n' $(call design_files,$(LEVEL)) $(sort $(wildcard sim/*/*.v)) $(call bench_files,$(LEVEL)) > build/$(LEVEL)/sim/files.f
+	$(call run_simulation,$(call bench_top,$(LEVEL)),build/$(LEVEL)/sim/files.f,$(TEST) +period_ns=0.7407,build/$(LEVEL)/sim/sim.log)
+
+# Benches and models
+.PHONY: bench bench-engine bench-top model cases
+bench: bench-engine bench-top
+
+bench-engine:
+	signoff run signoff/dpe_engine.toml --only lock,design,bench -j $(THREADS)
+
+bench-top:
+	signoff run signoff/dpe_top.toml --only lock,design,bench -j $(THREADS)
+
+model:
+	bash scripts/run_models.sh
+
+cases:
+	python3 model/make_cases.py
+
+# Sign-off of every level, the engine first
+.PHONY: signoff
+signoff:
+	$(MAKE) final-engine
+	$(MAKE) abstract ABSTRACT_STAGE=6_final
+	$(MAKE) final-top ABSTRACT_STAGE=6_final
+	signoff run signoff/dpe_engine.toml -j $(THREADS)
+	signoff run signoff/dpe_top.toml -j $(THREADS)
+
+# Continuous integration
+# Every step runs, and the last line counts them. A step that fails while
+# signoff/pending lists it by name is reported as open and not counted.
+CI_STEPS := bench-engine bench-top \
+	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine \
+	abstract synth-top place-top floorplan-top slack-top early-top equiv-top
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; open=""; \
+	for step in $(CI_STEPS); do \
+		echo "== step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "== step $$step passed"; \
+		elif grep -q "^$$step " signoff/pending; then \
+			open="$$open $$step"; echo "== step $$step failed, listed in signoff/pending"; \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$step"; echo "== step $$step failed"; \
+		fi; \
+	done; \
+	[ -z "$$open" ] || echo "open steps:$$open"; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: clean
+clean:
+	rm -rf build

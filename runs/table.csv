@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,macro_area_um2,cells,flops,slvt_share,record
+synth-1,dpe_engine,synthesis,-110,,,,,12802,14293,89692,17890,0.220,synthesis-first.rst
+synth-1,dpe_top,synthesis,-170,,,,,10783,,54512,25781,,synthesis-first.rst
+synth-2,dpe_engine,synthesis,-146,,,,,12818,14293,86671,17890,0.130,synthesis-first.rst
+synth-2,dpe_top,synthesis,4,,,,,10759,,54694,25781,0.054,synthesis-first.rst
+synth-3,dpe_engine,synthesis,-7,,,,,9449,14293,62328,14452,0.122,placement-first.rst
+synth-3,dpe_top,synthesis,1,,,,,10739,,54597,25952,0.067,placement-first.rst
+place-1,dpe_engine,placement,-101,,-3,,,,,81788,14452,,placement-first.rst
+place-1,dpe_top,placement,-454,,5,,,,,83514,25952,,placement-first.rst
+place-2,dpe_top,placement,-242,,5,,,,,85765,25952,,placement-first.rst

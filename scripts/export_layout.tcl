@@ -1,0 +1,49 @@
+# Export of a level's layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(EXPORT_STAGE)
+load_design $stage.odb $stage.sdc
+
+set out $::env(EXPORT_DIR)
+set name $::env(EXPORT_NAME)
+puts "export: $stage of $::env(DESIGN_NAME) to $out/$name.*"
+
+# Write the layout and its netlist
+write_def $out/$name.def
+write_verilog $out/$name.v
+
+# Check the placement
+set placement ok
+if {[catch {check_placement -verbose} message]} {
+    set placement "failed: $message"
+}
+
+# Check the supply connections
+set supply ok
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        set supply "failed on $net: $message"
+    }
+}
+
+# Time the layout
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 > $out/${name}_paths.txt
+report_tns > $out/${name}_tns.txt
+
+# Write the summary
+set handle [open $out/${name}_summary.txt w]
+puts $handle "setup_slack_ps [worst_slack -max]"
+puts $handle "hold_slack_ps [worst_slack -min]"
+puts $handle "instances [llength [get_cells *]]"
+puts $handle "placement $placement"
+puts $handle "supply $supply"
+close $handle
+puts "export: setup [worst_slack -max], hold [worst_slack -min], placement $placement, supply $supply"
