@@ -146,6 +146,25 @@ module eng_propagate #(
         tag3_word_q  <= tag2_word_q;
     end
 
+    // Decode the window selects a cycle early
+    // Each 16-bit slice of the window and each luma row has its own copy,
+    // because one select register fanned out to the whole window.
+    reg [7:0] bank_pick_q [0:3];
+    reg [7:0] luma_pick_q [0:2];
+    reg [3:0] line_swap_q;
+
+    integer slice;
+
+    always @(posedge clk) begin
+        for (slice = 0; slice < 4; slice = slice + 1) begin
+            bank_pick_q[slice] <= 8'd1 << tag2_word_q[2:0];
+            line_swap_q[slice] <= tag2_row_q[0];
+        end
+        for (slice = 0; slice < 3; slice = slice + 1) begin
+            luma_pick_q[slice] <= 8'd1 << tag2_word_q[2:0];
+        end
+    end
+
     // Luma segments, fetched one segment ahead of the reads
     wire       luma_order_active;
     wire [5:0] luma_order_row;
@@ -451,11 +470,30 @@ module eng_propagate #(
     reg  [4:0]  window_word_q;
     wire        window_clk;
 
-    wire [63:0] incoming [0:2];
+    reg  [63:0] incoming [0:2];
+    reg  [15:0] luma_incoming [0:2];
 
-    assign incoming[0] = line_data_q[tag3_row_q[0]];
-    assign incoming[1] = line_data_q[!tag3_row_q[0]];
-    assign incoming[2] = bank_data[tag3_word_q[2:0]];
+    integer part;
+    integer source;
+
+    always @(*) begin
+        for (part = 0; part < 4; part = part + 1) begin
+            incoming[0][16*part +: 16] = line_swap_q[part] ? line_data_q[1][16*part +: 16] : line_data_q[0][16*part +: 16];
+            incoming[1][16*part +: 16] = line_swap_q[part] ? line_data_q[0][16*part +: 16] : line_data_q[1][16*part +: 16];
+            incoming[2][16*part +: 16] = 16'd0;
+            for (source = 0; source < 8; source = source + 1) begin
+                incoming[2][16*part +: 16] = incoming[2][16*part +: 16]
+                                             | ({16{bank_pick_q[part][source]}} & bank_data[source][16*part +: 16]);
+            end
+        end
+        for (part = 0; part < 3; part = part + 1) begin
+            luma_incoming[part] = 16'd0;
+            for (source = 0; source < 8; source = source + 1) begin
+                luma_incoming[part] = luma_incoming[part]
+                                      | ({16{luma_pick_q[part][source]}} & luma_current[part][16*source +: 16]);
+            end
+        end
+    end
 
     cell_clock_gate u_window_gate (
         .clk         (clk),
@@ -470,7 +508,7 @@ module eng_propagate #(
                 if (tag3_valid_q) begin
                     column_new_q[window_row] <= incoming[window_row];
                     column_old_q[window_row] <= column_new_q[window_row];
-                    luma_new_q[window_row]   <= luma_current[window_row][16*tag3_word_q[2:0] +: 16];
+                    luma_new_q[window_row]   <= luma_incoming[window_row];
                     luma_old_q[window_row]   <= luma_new_q[window_row];
                 end
             end

@@ -8,3 +8,7 @@ synth-3,dpe_top,synthesis,1,,,,,10739,,54597,25952,0.067,placement-first.rst
 place-1,dpe_engine,placement,-101,,-3,,,,,81788,14452,,placement-first.rst
 place-1,dpe_top,placement,-454,,5,,,,,83514,25952,,placement-first.rst
 place-2,dpe_top,placement,-242,,5,,,,,85765,25952,,placement-first.rst
+synth-4,dpe_engine,synthesis,-68,,,,,9527,14293,63931,14512,0.106,engine-placement-timing.rst
+place-3,dpe_engine,placement,6,0,-2,,,,,80361,14452,,engine-placement-timing.rst
+place-4,dpe_engine,placement,10,0,3,,,,,82185,14512,,engine-placement-timing.rst
+place-5,dpe_engine,placement,-7,-26,3,,,,,81701,14512,,engine-placement-timing.rst

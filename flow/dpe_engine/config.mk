@@ -42,6 +42,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_timing.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
