@@ -38,7 +38,7 @@ First review
      - high
      - Same-word splats join one read-modify-write with two compares,
        in-flight compare and forwarding by word, whole-word writes.
-     - splat pipeline model (``make model``); ``engine:zero_motion``,
+     - splat pipeline model (``make model``); ``engine:zero``,
        ``engine:odd_shift``, ``engine:one_pixel``; splat unit test
    * - 3
      - A source that sends each tile whole runs the stream at one engine's
@@ -46,7 +46,7 @@ First review
      - high
      - One tile per engine in flight, interleaved beats, a beat for engine
        ``e`` only while ``s_axis_dest_ready[e]`` is 1.
-     - ``bench:workload``; ``bench:dest_hold`` (one engine withheld while the
+     - ``bench:workload``; ``bench:slow_source`` (one engine withheld while the
        others progress)
    * - 4
      - A NoC link that registers valid every cycle sends a beat twice after
@@ -54,7 +54,7 @@ First review
      - high
      - Stage 1 registers valid AND the registered west ready; the east port
        has a stated ready latency of the cycle ready falls and five more.
-     - ``bench:noc_link`` (ready dropped for 1 and 10 cycles, three cycles
+     - ``bench:noc`` (ready dropped for 1 and 10 cycles, three cycles
        each way); three-stage structural count (layout checks)
    * - 5
      - The active pose in the register domain is lost on a register reset,
@@ -64,7 +64,7 @@ First review
      - Active pose and intrinsics in ``dpe_setup`` on ``core_clk``, loaded
        at a frame's first header, kept through a register reset; core events
        held two core cycles.
-     - ``bench:reset_axil``; ``bench:pose_commit``
+     - ``bench:reset_axil``; ``bench:commit``; ``bench:frame_order``
    * - 6
      - A ready output that falls only at the next edge after a reset lets a
        transfer through into logic that is being reset.
@@ -108,10 +108,10 @@ Lower-severity notes
      - engine floorplan run in runs/
    * - Beats for engine 6 or 7 had no outcome.
      - Accepted, discarded, bad-destination status and interrupt.
-     - ``bench:registers``
+     - ``bench:bad_dest``
    * - Windows with no confident pixel give 0/0 in the normalize divide.
      - The result is the empty entry (depth 65535, confidence 0).
-     - ``engine:zero_motion`` edge tiles; propagation unit test
+     - ``engine:outside``; propagation unit test
    * - Pass 3 reads 30 words a row, so a row change moves the read two
        banks on.
      - Write lag not 0 and not 6 modulo 8 in pass 3.
@@ -142,13 +142,13 @@ Second review
      - The commit copies all shadows into a pending copy in one register
        cycle; the core loads only from it; a commit wins over a simultaneous
        clear.
-     - ``bench:pose_commit``
+     - ``bench:commit``
    * - 2
      - After a core reset in mid-tile the banks keep the dropped tile's
        depths, which then win the minimum in the next tile.
      - After every core reset both sets are cleared, sixteen banks at once,
        before any splat.
-     - ``engine:reset_mid_tile``
+     - ``engine:reset_mid``
    * - 3
      - A core reset could erase the active pose while the registers still
        show it, and nothing reloads it.
