@@ -12,11 +12,12 @@ module dpe_clk_rst (
     output wire axil_clk_out,
 
     output wire core_ready_rst_n,
+    output wire core_port_rst_n,
     output wire core_logic_rst_n,
     output wire axil_ready_rst_n,
     output wire axil_logic_rst_n,
     output wire noc_ready_rst_n,
-    output wire noc_logic_rst_n
+    output wire [2:0] noc_stage_rst_n
 );
 
     // Divider reset, asserted only while both resets are low
@@ -73,8 +74,11 @@ module dpe_clk_rst (
     );
 
     // Core reset stages
+    // The stream ready ports get a copy of the ready stage of their own, so
+    // that the register can stand beside the ports.
     wire core_sync_n;
     reg  core_ready_q;
+    reg  core_port_q;
     reg  core_logic_q;
 
     cell_sync2 u_core_sync (
@@ -85,10 +89,12 @@ module dpe_clk_rst (
 
     always @(posedge core_clk) begin
         core_ready_q <= core_sync_n;
+        core_port_q  <= core_sync_n;
         core_logic_q <= core_ready_q;
     end
 
     assign core_ready_rst_n = scan_mode ? core_rst_n : core_ready_q;
+    assign core_port_rst_n  = scan_mode ? core_rst_n : core_port_q;
     assign core_logic_rst_n = scan_mode ? core_rst_n : core_logic_q;
 
     // Register reset stages
@@ -112,9 +118,11 @@ module dpe_clk_rst (
     assign axil_logic_rst_n = scan_mode ? axil_rst_n : axil_logic_q;
 
     // NoC reset stages
-    wire noc_sync_n;
-    reg  noc_ready_q;
-    reg  noc_logic_q;
+    // Each NoC stage gets a ready stage of its own, and keeps its logic stage
+    // beside it, so that the reset crosses the spine in two register hops.
+    wire       noc_sync_n;
+    reg        noc_ready_q;
+    reg  [2:0] noc_stage_q;
 
     cell_sync2 u_noc_sync (
         .clk (noc_clk),
@@ -124,10 +132,10 @@ module dpe_clk_rst (
 
     always @(posedge noc_clk) begin
         noc_ready_q <= noc_sync_n;
-        noc_logic_q <= noc_ready_q;
+        noc_stage_q <= {3{noc_sync_n}};
     end
 
     assign noc_ready_rst_n = scan_mode ? noc_rst_n : noc_ready_q;
-    assign noc_logic_rst_n = scan_mode ? noc_rst_n : noc_logic_q;
+    assign noc_stage_rst_n = scan_mode ? {3{noc_rst_n}} : noc_stage_q;
 
 endmodule

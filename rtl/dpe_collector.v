@@ -22,9 +22,6 @@ module dpe_collector (
     localparam ENGINES = 6;
     localparam DEPTH   = 8;
 
-    // Output register takes a new beat when empty or being taken
-    wire output_free = ~m_axis_tvalid | m_axis_tready;
-
     // Engines that offer a beat
     // Availability is registered and then masked for an engine taken in the
     // cycle before, whose registered flag can be stale. An engine can still
@@ -36,7 +33,8 @@ module dpe_collector (
     wire [ENGINES*129-1:0] joined;
     wire [ENGINES*16-1:0]  tile_numbers;
     wire [ENGINES-1:0]     grant;
-    wire                   load = output_free & (|request);
+    reg                    skid_valid_q;
+    wire                   load = ~skid_valid_q & (|request);
 
     genvar e;
     genvar i;
@@ -97,7 +95,7 @@ module dpe_collector (
                                                  : {second_last, second[63:0], head[63:0]};
             assign tile_numbers[16*e +: 16] = tile_q;
 
-            // Pops, worked out for both outcomes of the output handshake
+            // Pops for a granted beat or a header
             wire       taken     = load & grant[e];
             wire [1:0] take_pops = single ? 2'd1 : 2'd2;
             wire [1:0] idle_pops = {1'b0, header_take};
@@ -192,28 +190,53 @@ module dpe_collector (
         end
     end
 
-    // Output register, held while not ready
-    wire output_clk;
+    // Output and skid registers
+    // The arbiter waits only for an empty skid register, so m_axis_tready
+    // goes no further than these two registers. A beat chosen while the
+    // output is held waits in the skid register and leaves next.
+    wire         output_free = ~m_axis_tvalid | m_axis_tready;
+    wire         output_load = output_free & (skid_valid_q | load);
+    wire         skid_load   = load & ~output_free;
+    wire         output_clk;
+    wire         skid_clk;
+    reg  [127:0] skid_data_q;
+    reg  [15:0]  skid_tile_q;
+    reg          skid_last_q;
 
     cell_clock_gate u_output_gate (
         .clk         (core_clk),
-        .enable      (load),
+        .enable      (output_load),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
+    cell_clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data_q <= chosen[127:0];
+        skid_last_q <= chosen[128];
+        skid_tile_q <= chosen_tile;
+    end
+
     always @(posedge output_clk) begin
-        m_axis_tdata <= chosen[127:0];
-        m_axis_tlast <= chosen[128];
-        m_axis_tuser <= chosen_tile;
+        m_axis_tdata <= skid_valid_q ? skid_data_q : chosen[127:0];
+        m_axis_tlast <= skid_valid_q ? skid_last_q : chosen[128];
+        m_axis_tuser <= skid_valid_q ? skid_tile_q : chosen_tile;
     end
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             m_axis_tvalid <= 1'b0;
+            skid_valid_q  <= 1'b0;
             tile_done     <= 1'b0;
         end else begin
-            m_axis_tvalid <= load | (m_axis_tvalid & ~m_axis_tready);
+            m_axis_tvalid <= ~output_free | skid_valid_q | load;
+            skid_valid_q  <= ~output_free & (skid_valid_q | load);
             tile_done     <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
         end
     end

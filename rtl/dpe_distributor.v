@@ -4,6 +4,7 @@ module dpe_distributor (
     input  wire         core_clk,
     input  wire         core_rst_n,
     input  wire         core_ready_rst_n,
+    input  wire         core_port_rst_n,
     input  wire         scan_en,
 
     input  wire [255:0] s_axis_tdata,
@@ -63,7 +64,7 @@ module dpe_distributor (
     reg  tready_q;
     wire accept = s_axis_tvalid & s_axis_tready;
 
-    assign s_axis_tready = tready_q & core_ready_rst_n;
+    assign s_axis_tready = tready_q & core_port_rst_n;
 
     // Input register
     // Every port goes to this register alone, except the few gates that start
@@ -180,21 +181,35 @@ module dpe_distributor (
     wire header_sending  = (header_state_q == HEADER_SEND) & credit_ok[owner_q];
     wire header_finished = header_sending & (header_beat_q == 4'd8);
 
-    // Header beats 0 to 8
-    reg [63:0] header_word;
+    // Header words, registered a beat ahead
+    // The word of the next beat is chosen while the present one is sent, so
+    // that the output registers beside the engines take it from a register
+    // and not through the beat select across the spine.
+    wire        header_load = (header_state_q == HEADER_WAIT) & setup_done;
+    wire [3:0]  next_beat   = header_beat_q + 4'd1;
+    wire [63:0] first_word  = {sample_confidence, splat_confidence, 6'd0, range_shift, count_q, tile_number_q};
+    reg  [63:0] next_word;
+    reg  [63:0] header_word_q;
 
     always @(*) begin
-        case (header_beat_q)
-            4'd0:    header_word = {sample_confidence, splat_confidence, 6'd0, range_shift, count_q, tile_number_q};
-            4'd1:    header_word = {a0y, a0x};
-            4'd2:    header_word = {dux, a0z};
-            4'd3:    header_word = {duz, duy};
-            4'd4:    header_word = {dvy, dvx};
-            4'd5:    header_word = {32'd0, dvz};
-            4'd6:    header_word = {{16{ttx[47]}}, ttx};
-            4'd7:    header_word = {{16{tty[47]}}, tty};
-            default: header_word = {{16{ttz[47]}}, ttz};
+        case (next_beat)
+            4'd1:    next_word = {a0y, a0x};
+            4'd2:    next_word = {dux, a0z};
+            4'd3:    next_word = {duz, duy};
+            4'd4:    next_word = {dvy, dvx};
+            4'd5:    next_word = {32'd0, dvz};
+            4'd6:    next_word = {{16{ttx[47]}}, ttx};
+            4'd7:    next_word = {{16{tty[47]}}, tty};
+            default: next_word = {{16{ttz[47]}}, ttz};
         endcase
+    end
+
+    always @(posedge core_clk) begin
+        if (header_load) begin
+            header_word_q <= first_word;
+        end else if (header_sending) begin
+            header_word_q <= next_word;
+        end
     end
 
     // Per-engine buffers and conversion
@@ -396,7 +411,7 @@ module dpe_distributor (
                 dest_ready_q <= core_ready_rst_n & count_room[e] & ~stagger_hold;
             end
 
-            assign s_axis_dest_ready[e] = dest_ready_q & core_ready_rst_n;
+            assign s_axis_dest_ready[e] = dest_ready_q & core_port_rst_n;
 
             // Credits toward the engine
             always @(posedge core_clk) begin
@@ -429,7 +444,7 @@ module dpe_distributor (
             end
 
             always @(posedge out_clk) begin
-                out_data_q <= send_header ? header_word : data_word;
+                out_data_q <= send_header ? header_word_q : data_word;
                 out_last_q <= send_data & segment_last & head_last;
             end
 

@@ -4,7 +4,7 @@ module dpe_noc_stage #(
     parameter WIDTH = 518
 ) (
     input  wire             noc_clk,
-    input  wire             noc_rst_n,
+    input  wire             noc_ready_rst_n,
     input  wire             scan_en,
 
     input  wire             in_valid,
@@ -15,6 +15,15 @@ module dpe_noc_stage #(
     input  wire             ready_in,
     output reg              ready_out
 );
+
+    // Logic reset of this stage
+    // The register follows the stage's own copy of the ready stage by a
+    // cycle, as the single logic stage of the reset unit did.
+    reg noc_rst_n;
+
+    always @(posedge noc_clk) begin
+        noc_rst_n <= noc_ready_rst_n;
+    end
 
     // Valid east
     always @(posedge noc_clk) begin

@@ -268,17 +268,26 @@ module dpe_regs (
     end
 
     // Read
+    // The address is registered while arready is low, and arready rises only
+    // in the cycle after arvalid, so the read decode starts from a register
+    // and not from the port.
     reg        arready_q;
+    reg [9:0]  read_word_q;
     reg [31:0] read_value;
     reg [31:0] pose_read;
     integer    i;
 
     assign s_axil_arready = arready_q & axil_ready_rst_n;
 
-    wire       ar_take   = s_axil_arvalid & s_axil_arready;
-    wire [9:0] read_word = s_axil_araddr[11:2];
-    wire [4:0] read_pose = read_word[4:0] - WORD_POSE_FIRST[4:0];
+    wire       ar_take     = s_axil_arvalid & s_axil_arready;
+    wire [4:0] read_pose   = read_word_q[4:0] - WORD_POSE_FIRST[4:0];
     wire       rvalid_next = axil_rst_n & (ar_take | (s_axil_rvalid & ~s_axil_rready));
+
+    always @(posedge axil_clk) begin
+        if (!arready_q) begin
+            read_word_q <= s_axil_araddr[11:2];
+        end
+    end
 
     always @(*) begin
         pose_read = 32'd0;
@@ -290,7 +299,7 @@ module dpe_regs (
     end
 
     always @(*) begin
-        case (read_word)
+        case (read_word_q)
             WORD_ID:         read_value = ID_VALUE;
             WORD_STATUS:     read_value = {31'd0, pending_flag_q};
             WORD_IRQ_STATUS: read_value = {29'd0, irq_status_q};
@@ -299,7 +308,7 @@ module dpe_regs (
             WORD_CONFIDENCE: read_value = confidence_q;
             WORD_TILES_OUT:  read_value = tiles_out_q;
             default: begin
-                if (read_word >= WORD_POSE_FIRST && read_word <= WORD_POSE_LAST) begin
+                if (read_word_q >= WORD_POSE_FIRST && read_word_q <= WORD_POSE_LAST) begin
                     read_value = pose_read;
                 end else begin
                     read_value = 32'd0;
@@ -310,7 +319,7 @@ module dpe_regs (
 
     always @(posedge axil_clk) begin
         s_axil_rvalid <= rvalid_next;
-        arready_q     <= axil_ready_rst_n & ~rvalid_next;
+        arready_q     <= axil_ready_rst_n & s_axil_arvalid & ~ar_take & ~rvalid_next;
         if (ar_take) begin
             s_axil_rdata <= read_value;
         end

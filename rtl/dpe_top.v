@@ -57,13 +57,14 @@ module dpe_top (
 );
 
     // Clocks and resets
-    wire axil_clk;
-    wire core_ready_rst_n;
-    wire core_logic_rst_n;
-    wire axil_ready_rst_n;
-    wire axil_logic_rst_n;
-    wire noc_ready_rst_n;
-    wire noc_logic_rst_n;
+    wire       axil_clk;
+    wire       core_ready_rst_n;
+    wire       core_port_rst_n;
+    wire       core_logic_rst_n;
+    wire       axil_ready_rst_n;
+    wire       axil_logic_rst_n;
+    wire       noc_ready_rst_n;
+    wire [2:0] noc_stage_rst_n;
 
     dpe_clk_rst u_clk_rst (
         .core_clk         (core_clk),
@@ -75,11 +76,12 @@ module dpe_top (
         .axil_clk         (axil_clk),
         .axil_clk_out     (axil_clk_out),
         .core_ready_rst_n (core_ready_rst_n),
+        .core_port_rst_n  (core_port_rst_n),
         .core_logic_rst_n (core_logic_rst_n),
         .axil_ready_rst_n (axil_ready_rst_n),
         .axil_logic_rst_n (axil_logic_rst_n),
         .noc_ready_rst_n  (noc_ready_rst_n),
-        .noc_logic_rst_n  (noc_logic_rst_n)
+        .noc_stage_rst_n  (noc_stage_rst_n)
     );
 
     // Registers
@@ -192,6 +194,7 @@ module dpe_top (
         .core_clk          (core_clk),
         .core_rst_n        (core_logic_rst_n),
         .core_ready_rst_n  (core_ready_rst_n),
+        .core_port_rst_n   (core_port_rst_n),
         .scan_en           (scan_en),
         .s_axis_tdata      (s_axis_tdata),
         .s_axis_tdest      (s_axis_tdest),
@@ -519,8 +522,8 @@ module dpe_top (
     // NoC link
     dpe_noc_link u_noc_link (
         .noc_clk         (noc_clk),
-        .noc_rst_n       (noc_logic_rst_n),
         .noc_ready_rst_n (noc_ready_rst_n),
+        .noc_stage_rst_n (noc_stage_rst_n),
         .scan_en         (scan_en),
         .noc_in_data     (noc_in_data),
         .noc_in_user     (noc_in_user),

@@ -12,3 +12,6 @@ synth-4,dpe_engine,synthesis,-68,,,,,9527,14293,63931,14512,0.106,engine-placeme
 place-3,dpe_engine,placement,6,0,-2,,,,,80361,14452,,engine-placement-timing.rst
 place-4,dpe_engine,placement,10,0,3,,,,,82185,14512,,engine-placement-timing.rst
 place-5,dpe_engine,placement,-7,-26,3,,,,,81701,14512,,engine-placement-timing.rst
+synth-5,dpe_top,synthesis,-97,-9162,,,,10995,,56022,27170,0.035,top-placement-timing.rst
+place-6,dpe_top,placement,-160,-14423,9,,,,,86074,27170,,top-placement-timing.rst
+place-7,dpe_top,placement,-213,-22918,5,,,,,86643,27173,,top-placement-timing.rst

@@ -43,6 +43,7 @@ export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/link_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # Routing

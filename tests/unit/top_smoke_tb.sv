@@ -669,16 +669,21 @@ module top_smoke_tb;
         expect_read(COMMIT, 32'd0, "COMMIT reads 0");
 
         // Write and read of one register in one cycle
+        // arready answers arvalid a cycle later, so the read is offered first
+        // and the write joins it in the cycle in which arready is up.
+        @(negedge axil_clk_out);
+        s_axil_araddr  = FILTER;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready  = 1'b1;
+        @(posedge axil_clk_out);
+        check(!s_axil_arready, "arready waits a cycle for arvalid");
         @(negedge axil_clk_out);
         s_axil_awaddr  = FILTER;
         s_axil_wdata   = 32'd1;
         s_axil_wstrb   = 4'hF;
-        s_axil_araddr  = FILTER;
         s_axil_awvalid = 1'b1;
         s_axil_wvalid  = 1'b1;
-        s_axil_arvalid = 1'b1;
         s_axil_bready  = 1'b1;
-        s_axil_rready  = 1'b1;
         @(posedge axil_clk_out);
         check(s_axil_awready && s_axil_wready && s_axil_arready, "all three readies up together");
         @(negedge axil_clk_out);

@@ -1,0 +1,88 @@
+# Link stage and stream port regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the cells of a name pattern
+proc cells_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Fence cells into one box, in microns
+proc fence {name cells x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] \
+    [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "Link regions: %s, %d cells in %.1f to %.1f by %.1f to %.1f um" \
+    $name [llength $cells] $x0 $x1 $y0 $y1]
+}
+
+# Span of an engine's pins along x, in microns
+proc pin_span {inst patterns} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 1e9
+  set x1 -1e9
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set box [$iterm getBBox]
+        set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
+        set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
+      }
+    }
+  }
+  return [list $x0 $x1]
+}
+
+# Place each link stage beside its engine's pins
+# The registers of a link stand in a band 6 um deep along the engine edge that
+# faces the spine, under the link's own pins, so that the hop into the engine
+# is short and the long hop along the spine runs between two registers.
+set depth 6.0
+set gap 1.5
+foreach index {0 1 2 3 4 5} {
+  set engine [$block findInst u_engine$index]
+  set box [$engine getBBox]
+  set north [expr {$index >= 3}]
+  if {$north} {
+    set y1 [expr {double([$box yMin]) / $dbu - $gap}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {double([$box yMax]) / $dbu + $gap}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  foreach side {dist coll} {
+    lassign [pin_span $engine [list ${side}_*]] x0 x1
+    set cells [concat [cells_matching "u_link$index.${side}_*"] [cells_matching "u_link$index.u_${side}_gate*"]]
+    fence link${index}_$side $cells [expr {$x0 - 4.0}] $y0 [expr {$x1 + 4.0}] $y1
+  }
+}
+
+# Place the output stream registers under their ports
+# The ports stand on the north edge above the middle engine, so the registers
+# go to the north side of the spine under the same span, below the band of the
+# north links.
+set x0 1e9
+set x1 -1e9
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
+    set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
+  }
+}
+set north_engine [$block findInst u_engine4]
+set y1 [expr {double([[$north_engine getBBox] yMin]) / $dbu - 2.0 * $gap - $depth}]
+fence stream_out [cells_matching "u_collector.m_axis_t*"] $x0 [expr {$y1 - 2.0 * $depth}] $x1 $y1
