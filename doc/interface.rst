@@ -195,7 +195,9 @@ Registers
 ---------
 
 The registers are on ``axil_clk``, at 32-bit offsets of a 12-bit address.
-Writes honour ``s_axil_wstrb``. An offset not listed reads 0 and ignores
+Writes honour ``s_axil_wstrb``. The read address is registered before it is
+decoded, so ``s_axil_arready`` is 0 while no read is waiting and rises in the
+cycle after ``s_axil_arvalid``, and the read data follow one cycle later. An offset not listed reads 0 and ignores
 writes. Both responses are always OKAY.
 
 .. list-table::
@@ -325,7 +327,7 @@ Resets
 Each reset input is active low and asynchronous, and must stay low for at
 least four cycles of its domain's clock with the clock running. The domain's
 ready outputs fall within three clock edges after the input falls, and rise
-within four after it rises. No transfer is accepted while the logic behind a
+within four after it rises (``s_axil_arready`` only once a read waits). No transfer is accepted while the logic behind a
 port is in reset. What a reset of one domain alone does is given in the
 specification.
 
