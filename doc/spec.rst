@@ -359,9 +359,14 @@ Both links are credit based. The sender holds a credit count, starts from the
 receiver's buffer depth after reset, spends one credit a beat, and never sends
 without one. The receiver pulses its credit wire for one cycle for each entry
 that it frees. Each engine has an 8-entry receive buffer, and the collector an
-8-entry buffer for each engine. The links pass through one register stage in
-the spine beside each engine's pins, so a credit returns about six cycles after
-the beat was sent, and a link with eight credits can run at one beat a cycle.
+8-entry buffer for each engine. The distributor's links pass through one
+register stage in the spine beside each engine's pins. The collector's links
+pass through that stage and an arrival register at the collector, so that no
+hop across the spine carries logic. A credit returns six to seven cycles after
+its beat was sent, so a link with eight credits runs at about 0.75 beats a
+cycle (842 result beats in 1,157 cycles when the link is the limit). Pass 3
+makes a beat at most every four cycles at ``LANES`` = 1, so the links never
+limit the tile interval.
 
 Distributor
 -----------

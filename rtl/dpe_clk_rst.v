@@ -14,6 +14,7 @@ module dpe_clk_rst (
     output wire core_ready_rst_n,
     output wire core_port_rst_n,
     output wire core_logic_rst_n,
+    output wire [5:0] core_link_rst_n,
     output wire axil_ready_rst_n,
     output wire axil_logic_rst_n,
     output wire noc_ready_rst_n,
@@ -75,11 +76,13 @@ module dpe_clk_rst (
 
     // Core reset stages
     // The stream ready ports get a copy of the ready stage of their own, so
-    // that the register can stand beside the ports.
-    wire core_sync_n;
-    reg  core_ready_q;
-    reg  core_port_q;
-    reg  core_logic_q;
+    // that the register can stand beside the ports. Each engine link gets one
+    // too, and keeps its logic stage beside the engine.
+    wire       core_sync_n;
+    reg        core_ready_q;
+    reg        core_port_q;
+    reg        core_logic_q;
+    reg  [5:0] core_link_q;
 
     cell_sync2 u_core_sync (
         .clk (core_clk),
@@ -91,11 +94,13 @@ module dpe_clk_rst (
         core_ready_q <= core_sync_n;
         core_port_q  <= core_sync_n;
         core_logic_q <= core_ready_q;
+        core_link_q  <= {6{core_sync_n}};
     end
 
     assign core_ready_rst_n = scan_mode ? core_rst_n : core_ready_q;
     assign core_port_rst_n  = scan_mode ? core_rst_n : core_port_q;
     assign core_logic_rst_n = scan_mode ? core_rst_n : core_logic_q;
+    assign core_link_rst_n  = scan_mode ? {6{core_rst_n}} : core_link_q;
 
     // Register reset stages
     wire axil_request_n = axil_rst_n & restart_q[7];

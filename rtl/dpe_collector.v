@@ -41,13 +41,43 @@ module dpe_collector (
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
 
+            // Arrival register
+            // Beats from the link stage beside the engine are taken here first,
+            // so that the hop along the spine ends in a register and not in
+            // the pointer and fill logic. A credit takes one cycle longer to
+            // come back.
+            reg        arrive_valid_q;
+            reg [63:0] arrive_data_q;
+            reg        arrive_last_q;
+            wire       arrive_clk;
+
+            cell_clock_gate u_arrive_gate (
+                .clk         (core_clk),
+                .enable      (coll_valid[e]),
+                .test_enable (scan_en),
+                .gated_clk   (arrive_clk)
+            );
+
+            always @(posedge arrive_clk) begin
+                arrive_data_q <= coll_data[64*e +: 64];
+                arrive_last_q <= coll_last[e];
+            end
+
+            always @(posedge core_clk) begin
+                if (!core_rst_n) begin
+                    arrive_valid_q <= 1'b0;
+                end else begin
+                    arrive_valid_q <= coll_valid[e];
+                end
+            end
+
             // Buffer entries, each clocked only when written
             reg  [2:0]  write_ptr_q;
             reg  [2:0]  read_ptr_q;
             reg  [3:0]  fill_q;
             wire [64:0] even_entry [0:DEPTH/2-1];
             wire [64:0] odd_entry [0:DEPTH/2-1];
-            wire [64:0] beat_in = {coll_last[e], coll_data[64*e +: 64]};
+            wire [64:0] beat_in = {arrive_last_q, arrive_data_q};
 
             for (i = 0; i < DEPTH; i = i + 1) begin : entry
                 wire       entry_clk;
@@ -55,7 +85,7 @@ module dpe_collector (
 
                 cell_clock_gate u_gate (
                     .clk         (core_clk),
-                    .enable      (coll_valid[e] & (write_ptr_q == i)),
+                    .enable      (arrive_valid_q & (write_ptr_q == i)),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
@@ -114,7 +144,7 @@ module dpe_collector (
             end
 
             // Pointers and fill
-            wire [3:0] fill_arrived = fill_q + {3'd0, coll_valid[e]};
+            wire [3:0] fill_arrived = fill_q + {3'd0, arrive_valid_q};
 
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
@@ -122,7 +152,7 @@ module dpe_collector (
                     read_ptr_q  <= 3'd0;
                     fill_q      <= 4'd0;
                 end else begin
-                    write_ptr_q <= write_ptr_q + {2'd0, coll_valid[e]};
+                    write_ptr_q <= write_ptr_q + {2'd0, arrive_valid_q};
                     read_ptr_q  <= taken ? read_ptr_q + {1'b0, take_pops} : read_ptr_q + {1'b0, idle_pops};
                     fill_q      <= taken ? fill_arrived - {2'd0, take_pops} : fill_arrived - {2'd0, idle_pops};
                 end

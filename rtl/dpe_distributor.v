@@ -5,6 +5,7 @@ module dpe_distributor (
     input  wire         core_rst_n,
     input  wire         core_ready_rst_n,
     input  wire         core_port_rst_n,
+    input  wire [5:0]   link_rst_n,
     input  wire         scan_en,
 
     input  wire [255:0] s_axis_tdata,
@@ -67,10 +68,10 @@ module dpe_distributor (
     assign s_axis_tready = tready_q & core_port_rst_n;
 
     // Input register
-    // Every port goes to this register alone, except the few gates that start
-    // the stagger in the cycle after a frame's first header. The header and
-    // last flags are kept twice, once for the 60 buffer entries and once for
-    // the control logic.
+    // Every port goes to this register alone. The data take the port in every
+    // cycle with s_axis_tvalid high, and only in_valid_q looks at the ready.
+    // The header and last flags are kept twice, once for the 60 buffer
+    // entries and once for the control logic.
     reg         in_valid_q;
     reg [255:0] in_data_q;
     reg [2:0]   in_dest_q;
@@ -83,7 +84,7 @@ module dpe_distributor (
 
     cell_clock_gate u_in_gate (
         .clk         (core_clk),
-        .enable      (accept),
+        .enable      (s_axis_tvalid),
         .test_enable (scan_en),
         .gated_clk   (in_clk)
     );
@@ -142,15 +143,16 @@ module dpe_distributor (
     end
 
     // Stagger timer, started by the first header of a frame
+    // The header is seen in the input register, a cycle after it was taken.
+    // The count reads 0 in that cycle, and the register runs a step behind.
     reg  [12:0] timer_q;
-    wire        frame_start = accept & s_axis_tuser[0] & s_axis_tuser[1] & ~(s_axis_tdest[2] & s_axis_tdest[1]);
-    wire [12:0] timer_step  = (timer_q != STAGGER_END) ? timer_q + 13'd1 : timer_q;
+    wire        frame_started = in_frame_header & in_first_q;
+    wire [12:0] stagger_count = frame_started ? 13'd0 : timer_q;
+    wire [12:0] timer_step    = (stagger_count != STAGGER_END) ? stagger_count + 13'd1 : stagger_count;
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             timer_q <= STAGGER_END;
-        end else if (frame_start) begin
-            timer_q <= 13'd0;
         end else begin
             timer_q <= timer_step;
         end
@@ -178,8 +180,24 @@ module dpe_distributor (
     reg                pick_valid;
     reg  [2:0]         pick;
 
-    wire header_sending  = (header_state_q == HEADER_SEND) & credit_ok[owner_q];
+    // Credit of the header's engine, worked out a cycle ahead
+    // The owner does not change from the pick to the end of the header, so
+    // the register stands for credit_ok[owner_q] whenever a header is sent.
+    wire [ENGINES-1:0] credit_next_ok;
+    reg                owner_credit_q;
+
+    always @(posedge core_clk) begin
+        owner_credit_q <= credit_next_ok[owner_q];
+    end
+
+    wire header_sending  = (header_state_q == HEADER_SEND) & owner_credit_q;
     wire header_finished = header_sending & (header_beat_q == 4'd8);
+
+    // Header state of the next cycle, for the engines' own decodes
+    wire next_send = ((header_state_q == HEADER_WAIT) & setup_done)
+                   | ((header_state_q == HEADER_SEND) & ~header_finished);
+    wire next_last = (header_state_q == HEADER_SEND)
+                   & (header_sending ? (header_beat_q == 4'd7) : (header_beat_q == 4'd8));
 
     // Header words, registered a beat ahead
     // The word of the next beat is chosen while the present one is sent, so
@@ -300,17 +318,33 @@ module dpe_distributor (
 
             assign credit_ok[e] = credits_q != 4'd0;
 
-            wire       header_here  = (header_state_q == HEADER_SEND) & (owner_q == e);
+            // Header beats of this engine, decoded a cycle ahead
+            // The owner holds from the pick to the end of its header, so both
+            // registers follow the header unit exactly, and the send and pop
+            // of this engine depend on its own registers alone.
+            reg header_here_q;
+            reg header_last_q;
+
+            always @(posedge core_clk) begin
+                if (!core_rst_n) begin
+                    header_here_q <= 1'b0;
+                    header_last_q <= 1'b0;
+                end else begin
+                    header_here_q <= next_send & (owner_q == e);
+                    header_last_q <= next_last & (owner_q == e);
+                end
+            end
+
             wire       sample_beat  = samples_left_q != 7'd0;
             wire [3:0] samples_here = (samples_left_q >= 7'd8) ? 4'd8 : samples_left_q[3:0];
             wire [2:0] segments     = sample_beat ? samples_here[3:1] + {2'd0, samples_here[0]} : 3'd4;
             wire       segment_last = ({1'b0, segment_q} == segments - 3'd1);
             wire       data_ready   = head_valid & ~head_header & in_tile_q;
             wire       stray        = head_valid & ~head_header & ~in_tile_q;
-            wire       send_header  = header_here & credit_ok[e];
-            wire       send_data    = ~header_here & data_ready & credit_ok[e];
+            wire       send_header  = header_here_q & credit_ok[e];
+            wire       send_data    = ~header_here_q & data_ready & credit_ok[e];
             wire       send         = send_header | send_data;
-            wire       header_pop   = header_finished & (owner_q == e);
+            wire       header_pop   = send_header & header_last_q;
             wire       data_pop     = send_data & segment_last;
             wire       pop          = header_pop | data_pop | stray;
 
@@ -355,10 +389,12 @@ module dpe_distributor (
             // The beat taken at the port in this cycle is not counted yet, so
             // dest_ready asks for room for nine beats and tready for two.
             // tready leaves the pop out, which can only lower it early.
-            wire [3:0] fill_next   = core_rst_n ? (fill_q - {3'd0, pop} + {3'd0, store}) : 4'd0;
+            // The pop comes last, so it selects between two sums.
             wire [3:0] fill_stored = fill_q + {3'd0, store};
+            wire [3:0] fill_popped = fill_stored - 4'd1;
+            wire [3:0] fill_next   = ~core_rst_n ? 4'd0 : pop ? fill_popped : fill_stored;
 
-            assign count_room[e] = fill_next <= 4'd1;
+            assign count_room[e] = ~core_rst_n | (pop ? (fill_stored <= 4'd2) : (fill_stored <= 4'd1));
             assign count_full[e] = core_rst_n & (fill_stored > DEPTH - 2);
 
             always @(posedge core_clk) begin
@@ -379,7 +415,10 @@ module dpe_distributor (
             // Destination ready, held low for the stagger
             // Only engines between packets when the frame's first header is
             // taken are held. An engine still receiving a tile keeps its place.
-            reg  dest_ready_q;
+            // The header is seen a cycle after it was taken, so the port is
+            // lowered in that cycle from the input register, and held_q
+            // takes over from the next one.
+            reg  room_q;
             wire stagger_hold;
 
             if (e == 0) begin : first
@@ -387,38 +426,46 @@ module dpe_distributor (
             end else begin : later
                 reg  receiving_q;
                 reg  hold_q;
-                wire between_packets = for_engine ? in_last_q : ~receiving_q;
-                wire hold_start      = frame_start & between_packets;
+                reg  held_q;
+                wire start_hold = frame_started & ~receiving_q;
+                wire holding    = frame_started ? ~receiving_q : hold_q;
 
                 always @(posedge core_clk) begin
                     if (!core_rst_n) begin
                         receiving_q <= 1'b0;
                         hold_q      <= 1'b0;
+                        held_q      <= 1'b0;
                     end else begin
                         if (for_engine) begin
                             receiving_q <= ~in_last_q;
                         end
-                        if (frame_start) begin
-                            hold_q <= between_packets;
-                        end
+                        hold_q <= holding;
+                        held_q <= holding & (timer_step < STAGGER * e);
                     end
                 end
 
-                assign stagger_hold = hold_start | (hold_q & (timer_step < STAGGER * e));
+                assign stagger_hold = start_hold | held_q;
             end
 
             always @(posedge core_clk) begin
-                dest_ready_q <= core_ready_rst_n & count_room[e] & ~stagger_hold;
+                room_q <= core_ready_rst_n & count_room[e];
             end
 
-            assign s_axis_dest_ready[e] = dest_ready_q & core_port_rst_n;
+            assign s_axis_dest_ready[e] = room_q & ~stagger_hold & core_port_rst_n;
 
             // Credits toward the engine
+            // The header's engine sends no data beat from the pick to the end
+            // of its header, so its count for the header unit leaves them out.
+            wire [3:0] credits_next   = credits_q - {3'd0, send} + {3'd0, dist_credit[e]};
+            wire [3:0] header_credits = credits_q - {3'd0, send_header} + {3'd0, dist_credit[e]};
+
+            assign credit_next_ok[e] = header_credits != 4'd0;
+
             always @(posedge core_clk) begin
                 if (!core_rst_n) begin
                     credits_q <= CREDITS;
                 end else begin
-                    credits_q <= credits_q - {3'd0, send} + {3'd0, dist_credit[e]};
+                    credits_q <= credits_next;
                 end
             end
 
@@ -435,8 +482,9 @@ module dpe_distributor (
                 .gated_clk   (out_clk)
             );
 
+            // Reset from the link stage beside the register
             always @(posedge core_clk) begin
-                if (!core_rst_n) begin
+                if (!link_rst_n[e]) begin
                     out_valid_q <= 1'b0;
                 end else begin
                     out_valid_q <= send;

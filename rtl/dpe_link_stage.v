@@ -2,8 +2,9 @@
 
 module dpe_link_stage (
     input  wire        core_clk,
-    input  wire        core_rst_n,
+    input  wire        core_ready_rst_n,
     input  wire        scan_en,
+    output wire        engine_rst_n,
 
     input  wire        dist_valid_in,
     input  wire [63:0] dist_data_in,
@@ -26,16 +27,38 @@ module dpe_link_stage (
     output reg         coll_credit_out
 );
 
-    // Valids and credits
+    // Logic resets of this stage
+    // Each side follows the link's own copy of the ready stage by a cycle, as
+    // the logic stage of the reset unit does, so the edges are those of
+    // core_logic_rst_n. The engine and the distributor output register take
+    // the distributor side.
+    reg dist_rst_n;
+    reg coll_rst_n;
+
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        dist_rst_n <= core_ready_rst_n;
+        coll_rst_n <= core_ready_rst_n;
+    end
+
+    assign engine_rst_n = dist_rst_n;
+
+    // Distributor valid and credit
+    always @(posedge core_clk) begin
+        if (!dist_rst_n) begin
             dist_valid_out  <= 1'b0;
             dist_credit_out <= 1'b0;
-            coll_valid_out  <= 1'b0;
-            coll_credit_out <= 1'b0;
         end else begin
             dist_valid_out  <= dist_valid_in;
             dist_credit_out <= dist_credit_in;
+        end
+    end
+
+    // Collector valid and credit
+    always @(posedge core_clk) begin
+        if (!coll_rst_n) begin
+            coll_valid_out  <= 1'b0;
+            coll_credit_out <= 1'b0;
+        end else begin
             coll_valid_out  <= coll_valid_in;
             coll_credit_out <= coll_credit_in;
         end

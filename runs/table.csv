@@ -15,3 +15,7 @@ place-5,dpe_engine,placement,-7,-26,3,,,,,81701,14512,,engine-placement-timing.r
 synth-5,dpe_top,synthesis,-97,-9162,,,,10995,,56022,27170,0.035,top-placement-timing.rst
 place-6,dpe_top,placement,-160,-14423,9,,,,,86074,27170,,top-placement-timing.rst
 place-7,dpe_top,placement,-213,-22918,5,,,,,86643,27173,,top-placement-timing.rst
+synth-6,dpe_top,synthesis,-87,-6879,,,,11136,,56742,27605,0.035,top-placement-closing.rst
+place-8,dpe_top,placement,-122,-1047,9,,,,,,,,top-placement-closing.rst
+place-9,dpe_top,placement,-36,-85,8,,,,,85510,27605,,top-placement-closing.rst
+place-10,dpe_top,placement,-73,-3293,5,,,,,85797,27599,,top-placement-closing.rst

@@ -45,6 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/link_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_timing.tcl
 
 # Routing
 # M8 and M9 carry power only.

@@ -70,19 +70,38 @@ foreach index {0 1 2 3 4 5} {
   }
 }
 
-# Place the output stream registers under their ports
+# Span of the ports of a name pattern along x, in microns
+proc port_span {pattern} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 1e9
+  set x1 -1e9
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
+      set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
+    }
+  }
+  return [list $x0 $x1]
+}
+
+# Place the stream registers under their ports
 # The ports stand on the north edge above the middle engine, so the registers
 # go to the north side of the spine under the same span, below the band of the
-# north links.
-set x0 1e9
-set x1 -1e9
-foreach bterm [$block getBTerms] {
-  if {[string match m_axis_* [$bterm getName]]} {
-    set box [$bterm getBBox]
-    set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
-    set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
-  }
-}
+# north links. The input registers take the ports alone, and the stagger
+# registers that lower s_axis_dest_ready go with them.
 set north_engine [$block findInst u_engine4]
 set y1 [expr {double([[$north_engine getBBox] yMin]) / $dbu - 2.0 * $gap - $depth}]
-fence stream_out [cells_matching "u_collector.m_axis_t*"] $x0 [expr {$y1 - 2.0 * $depth}] $x1 $y1
+set y0 [expr {$y1 - 2.0 * $depth}]
+
+lassign [port_span m_axis_*] x0 x1
+fence stream_out [cells_matching "u_collector.m_axis_t*"] $x0 $y0 $x1 $y1
+
+set stream_in [concat \
+  [cells_matching "u_distributor.in_*"] \
+  [cells_matching "u_distributor.stored_*"] \
+  [cells_matching "u_distributor.u_in_gate*"] \
+  [cells_matching "u_distributor.timer_q*"] \
+  [cells_matching "u_distributor.engine*.later.*"]]
+lassign [port_span s_axis_*] x0 x1
+fence stream_in $stream_in $x0 $y0 $x1 $y1
