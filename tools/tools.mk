@@ -73,23 +73,39 @@ define run_abstract
 endef
 
 # Equivalence of a netlist with the RTL
+# With x_any as $(9), an x of the reference may take any value, as long as the
+# findings of gatesyn ref name one. A read past the end of a vector is x in
+# the RTL but a value of the synthesis' own choosing in the netlist, so under
+# golden_x: free no netlist can pass and eqcheck ends with no answer.
+# Where the black box has a timing view, synthesis took the block from it and
+# its stages hold no box module, so the reference takes the view as well.
+# The scan inputs of the boxes are cut in every design because the layout
+# stitches its own chains through them. The block's own check holds scan_en
+# at 0 with its scan inputs free, which covers them.
 # $(1) top, $(2) file list, $(3) netlist, $(4) work folder, $(5) clocks,
-# $(6) black box module, $(7) synthesis stages, $(8) active-low resets
+# $(6) black box module, $(7) synthesis stages, $(8) active-low resets,
+# $(9) x_any to let open values of the RTL take any value, $(10) timing view
+# of the black box
+cut_box_scan = $(if $(1),perl -i -ne 'if (/^\s*$(1)\s+\S+\s*\(/) { $$in = 1 } if ($$skip) { if (s/^[^()]*\)//) { $$skip = 0 } else { next } } elsif ($$in && !s/\.scan_in\s*\([^()]*\)/.scan_in()/ && s/\.scan_in\s*\([^()]*$$/.scan_in()/) { $$skip = 1 } $$in = 0 if !$$skip && /\);\s*$$/; print' $(2))
+equiv_libs = $(KIT_LIBS) $(MACRO_LIBS) $(10)
+
 define run_equivalence
 	@echo "== equivalence of $(1): $(3)"
 	rm -rf $(4)
 	mkdir -p $(4)/in
-	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) $(if $(6),--blackbox $(6)) --remove-port scan_out -o $(4)/in/reference.v -f $(2) 2>&1 | tee $(4)/reference.log
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(equiv_libs),--lib $(lib)) $(if $(6),$(if $(10),,--blackbox $(6))) --remove-port scan_out --findings $(4)/findings.txt -o $(4)/in/reference.v -f $(2) 2>&1 | tee $(4)/reference.log
+	grep '^x ' $(4)/findings.txt | sed 's/^/open value: /' || true
 	python3 scripts/drop_port.py scan_out $(3) $(4)/in/netlist.v
 	cp -r $(7) $(4)/in/stages
+	$(call cut_box_scan,$(6),$(4)/in/reference.v $(4)/in/netlist.v $(4)/in/stages/*.v)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(call quoted_list,$(KIT_LIBS) $(MACRO_LIBS))]"; \
+	  echo "liberty_files: [$(call quoted_list,$(equiv_libs))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if [ "$(9)" = x_any ] && grep -q '^x ' $(4)/findings.txt; then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call quoted_list,$(5))]"; \
 	  echo "constants: {scan_en: 0}"; \
@@ -97,7 +113,7 @@ define run_equivalence
 	  $(if $(8),echo "reset: {$(call zero_map,$(8))}"; echo "reset_cycles: 12";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 900"; \
+	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; } > $(4)/job.yaml
 	cd $(4) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equivalence.log
 endef
@@ -106,5 +122,13 @@ endef
 # $(1) bench top, $(2) file list, $(3) plusargs, $(4) log
 define run_simulation
 	@echo "== simulation of $(1) $(3)"
+	$(SIM_TOOL) sim -f $(2) --top $(1) --threads $(THREADS) $(3) 2>&1 | tee $(4)
+endef
+
+# Four-state run of a bench from an unknown start
+# Registers and memories start at X, so no initial-value option is given.
+# $(1) bench top, $(2) file list, $(3) plusargs, $(4) log
+define run_xcheck
+	@echo "== four-state simulation of $(1) $(3)"
 	$(SIM_TOOL) sim -f $(2) --top $(1) --threads $(THREADS) $(3) 2>&1 | tee $(4)
 endef
