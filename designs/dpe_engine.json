@@ -40,12 +40,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=zero",
       "+test=odd_shift",
       "+test=one_pixel",
+      "+test=transpose",
       "+test=samples",
       "+test=outside",
       "+test=starved",

@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -81,6 +81,7 @@
       "+test=slow_source",
       "+test=noc",
       "+test=commit",
+      "+test=frame_order",
       "+test=bad_dest",
       "+test=registers"
     ]

@@ -129,19 +129,36 @@ def engine_cases():
                    range_shift=1),
     ])
 
-    # Odd shift with exact halves, then a turned and moved head
+    # Odd shift with exact halves, then a turned and moved head. The third tile
+    # has exact halves again with TTz = 16 units and TTx = 640, which leaves
+    # column 40 short of its rounding point by 16 units of 2X + Z, so the low
+    # bits of the translation decide where that column lands.
     turned = pose_from(0.9, -0.4, 0.3, (15.0, -8.0, 25.0))
+    unit = 1 / 65536
     write_engine_case('shift', [
         EngineTile(sc.ROOM, 0, 9, 4, raw_params((-15.5, -13.0, 1.0), (1, 0, 0), (0, 1, 0),
                                                 (0, 0, 0)), range_shift=0),
         EngineTile(sc.ROOM, 0, 10, 11, pose_params(turned, 10, 11), random_samples(3, 9),
                    range_shift=7),
+        EngineTile(sc.ROOM, 0, 11, 3, raw_params((0.5, 0.0, 1.0), (1, 0, 0), (0, 1, 0),
+                                                 (640 * unit, 0, 16 * unit))),
     ])
 
     # Every window pixel onto pixel (20, 41)
     write_engine_case('one_pixel', [
         EngineTile(sc.SPREAD, 0, 6, 6, raw_params((20.0, 41.0, 1.0), (0, 0, 0), (0, 0, 0),
                                                   (0, 0, 0))),
+    ])
+
+    # A transposed window, each row of which lands in one column of the tile,
+    # the last rows included. Every splat of a row goes to one bank with a new
+    # word, so bank conflicts back the lanes up at the end of the window while
+    # the next header waits behind it.
+    write_engine_case('transpose', [
+        EngineTile(sc.ROOM, 0, 7, 13, raw_params((-32.0, -32.0, 1.0), (0, 1, 0), (1, 0, 0),
+                                                 (0, 0, 0)), random_samples(9, 6)),
+        EngineTile(sc.ROOM, 1, 7, 13, identity_params(7, 13), random_samples(11, 4),
+                   range_shift=2),
     ])
 
     # Sample counts 0, 64 and 63: repeats on one pixel, a depth of 0, full confidence
@@ -264,19 +281,23 @@ def top_cases():
               for k, (eye, tx, ty) in enumerate(second)]
     write_top_case('reset_core', reset_pose, tiles)
 
-    # Pose commits: A, then B committed mid-frame with C written after, then C
-    commit_poses = [pose_from(0.0, 0.0, 0.0, (0.0, 0.0, 0.0)),
+    # Pose commits: A, then B committed mid-frame with C written after, then C.
+    # A moves by just under half a pixel at depth 3393, so the pixels of that
+    # depth in tile 0 sit 512 units of X below a rounding point and the low bits
+    # of the setup arithmetic decide where they land.
+    commit_poses = [pose_from(0.0, 0.0, 0.0, ((64 * 3393 - 1) / 65536, 0.0, 0.0)),
                     pose_from(1.5, 0.0, 0.0, (0.0, 0.0, 0.0)),
                     pose_from(-1.5, 0.8, 0.0, (25.0, 0.0, 0.0))]
     tiles = [(TopTile(0, 5, 5, 0, 0), 0, None),
              (TopTile(0, 6, 5, 1, 1), 1, None),
              (TopTile(0, 7, 5, 0, 2), 2, None)]
 
-    # Commit against the clear: each try has a pose X committed early and Y near the header
+    # Commit against the clear: each try has a pose X committed early and Y near the header.
+    # The tries go to engines 2 to 5, 0 and 1, so that each waits for the stagger only.
     for k in range(6):
         commit_poses.append(pose_from(0.5 + 0.2 * k, -0.5, 0.0, (3.0 * k, 0.0, 0.0)))
         commit_poses.append(pose_from(-0.5 - 0.2 * k, 0.5, 0.0, (0.0, 3.0 * k, 0.0)))
-        tile = TopTile(0, 4 + k, 8, k % 2, 3 + k)
+        tile = TopTile(0, 4 + k, 8, (2 + k) % 6, 3 + k)
         tiles.append((tile, 3 + 2 * k, 4 + 2 * k))
     write_top_case('commit', commit_poses, tiles)
 

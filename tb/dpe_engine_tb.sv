@@ -9,6 +9,10 @@ module dpe_engine_tb;
     localparam int LINK_CREDITS = 8;
     localparam int MAX_SEQUENCE = 8;
 
+    // Engine as built. The bench can't read LANES, so keep these equal to the RTL default and its tile interval.
+    localparam int LANES = 1;
+    localparam int TILE_CYCLES = 11774;
+
     // Clock and reset
     real period_ns;
     logic core_clk = 1'b0;
@@ -163,11 +167,12 @@ module dpe_engine_tb;
     int expect_order [MAX_SEQUENCE];
     int expect_count;
     bit starve_credits = 1'b0;
-    longint watchdog_cycles = 120000;
+    longint watchdog_cycles = 10 * TILE_CYCLES;
 
     // Source side: distributor credits and one spine register
     int send_position = 0;
     int send_beat = 0;
+    longint send_after = 0;
     int dist_credits = LINK_CREDITS;
     logic dist_credit_q = 1'b0;
 
@@ -204,7 +209,7 @@ module dpe_engine_tb;
             credits = dist_credits + (dist_credit_q ? 1 : 0);
             dist_valid <= 1'b0;
             dist_last <= 1'b0;
-            if (send_position < send_count && credits > 0) begin
+            if (send_position < send_count && credits > 0 && cycle >= send_after) begin
                 tile = send_order[send_position];
                 dist_valid <= 1'b1;
                 dist_data <= packet_beat(tile, send_beat);
@@ -327,7 +332,7 @@ module dpe_engine_tb;
 
         if (!$value$plusargs("test=%s", test_name)) test_name = "zero";
         case (test_name)
-            "zero", "one_pixel", "samples", "outside", "first", "workload": case_name = test_name;
+            "zero", "one_pixel", "samples", "outside", "first", "workload", "transpose": case_name = test_name;
             "odd_shift": case_name = "shift";
             "starved": case_name = "zero";
             "reset_mid": case_name = "reset";
@@ -345,7 +350,6 @@ module dpe_engine_tb;
         case (test_name)
             "starved": begin
                 starve_credits = 1'b1;
-                watchdog_cycles = 300000;
             end
             "reset_mid": begin
                 // Near tiles 0 and 1, reset during tile 1, then far tiles 2 and 3 on the same places
@@ -364,6 +368,10 @@ module dpe_engine_tb;
             default: ;
         endcase
 
+        // Allow the pipeline fill and two spare tiles, twice that with starved credits
+        watchdog_cycles = (expect_count + 3) * TILE_CYCLES;
+        if (starve_credits) watchdog_cycles = 2 * watchdog_cycles;
+
         // Power-up reset with a beat in the first cycle
         leave_reset(8);
         $display("cycle %0d: reset released, beat 0 on dist_data", cycle);
@@ -381,8 +389,11 @@ module dpe_engine_tb;
                 send_beat = 0;
                 expect_position = 1;
                 expect_beat = 0;
+
+                // Hold tile 2 until the clear after reset has ended, so that its header meets an idle engine
+                send_after = cycle + 6 + 400;
                 leave_reset(6);
-                $display("cycle %0d: reset released, tile 2 on dist_data", cycle);
+                $display("cycle %0d: reset released, tile 2 held until cycle %0d", cycle, send_after);
             end
             "first": begin
                 while (expect_position < 1) @(posedge core_clk);
@@ -415,7 +426,7 @@ module dpe_engine_tb;
                 if (interval > worst) worst = interval;
             end
             $display("FIGURE tile_cycles %0d", worst);
-            $display("FIGURE lanes 2");
+            $display("FIGURE lanes %0d", LANES);
         end
         $display("BENCH PASS");
         $finish;

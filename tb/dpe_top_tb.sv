@@ -11,6 +11,10 @@ module dpe_top_tb;
     localparam int NO_BLOCK = 'hFFFF;
     localparam real RESET_OFFSET_NS = 0.3;
 
+    // Engine as built. The bench can't read LANES, so keep these equal to the RTL default and its tile interval.
+    localparam int LANES = 1;
+    localparam int TILE_CYCLES = 11774;
+
     localparam bit [11:0] ID = 12'h000;
     localparam bit [11:0] COMMIT = 12'h004;
     localparam bit [11:0] STATUS = 12'h008;
@@ -317,6 +321,9 @@ module dpe_top_tb;
     int noc_reset_edges = 0;
     bit core_in_reset = 1'b1;
 
+    // Outputs are judged only once the power-up reset has acted, because the start state is random in gate runs
+    bit powered = 1'b0;
+
     always @(posedge core_clk) core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
     always @(posedge axil_clk_out) axil_reset_edges <= axil_rst_n ? 0 : axil_reset_edges + 1;
     always @(posedge noc_clk) noc_reset_edges <= noc_rst_n ? 0 : noc_reset_edges + 1;
@@ -418,12 +425,14 @@ module dpe_top_tb;
     int frame_headers_sent [MAX_FRAMES] = '{default: 0};
     longint header_hold [MAX_FRAMES] = '{default: 0};
     longint header_accept_cycle [MAX_FRAMES] = '{default: 0};
+    longint tile_header_cycle [MAX_TILES] = '{default: 0};
     int source_engine = -1;
     int reset_offer_engine = -1;
     longint first_after_reset = 0;
     bit source_accept = 1'b0;
     bit source_was_reset = 1'b0;
     int bad_beats_left = 0;
+    longint bad_beat_cycle = -1;
     bit bad_beat_now = 1'b0;
     longint dest_ready_waits = 0;
     longint beats_sent = 0;
@@ -486,7 +495,11 @@ module dpe_top_tb;
             pop_queue(e, 0);
             engine_tile[e] = tile;
             engine_beat[e] = 0;
-            if (frame_headers_sent[tile_frame(tile)] == 0) header_accept_cycle[tile_frame(tile)] = core_cycle;
+            if (frame_headers_sent[tile_frame(tile)] == 0) begin
+                header_accept_cycle[tile_frame(tile)] = core_cycle;
+                start_stagger();
+            end
+            tile_header_cycle[tile] = core_cycle;
             $display("core cycle %0d: header of tile %0d (number %0d) to engine %0d, frame %0d header %0d", core_cycle,
                      tile, tile_number(tile), e, tile_frame(tile), frame_headers_sent[tile_frame(tile)]);
             frame_headers_sent[tile_frame(tile)]++;
@@ -497,6 +510,42 @@ module dpe_top_tb;
         beats_sent++;
         if (engine_beat[e] == stream_beats(tile)) engine_tile[e] = -1;
     endtask
+
+    // Stagger: an engine between packets at a frame's first header keeps dest_ready low for 1,100 e cycles
+    localparam int STAGGER = 1100;
+    localparam int STAGGER_SLACK = 3;
+    longint stagger_start = -1;
+    bit stagger_held [ENGINES] = '{default: 1'b0};
+    bit stagger_released [ENGINES] = '{default: 1'b0};
+
+    task automatic start_stagger();
+        stagger_start = core_cycle;
+        for (int e = 0; e < ENGINES; e++) begin
+            stagger_held[e] = (engine_tile[e] < 0);
+            stagger_released[e] = 1'b0;
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        longint since;
+        if (core_in_reset || !core_rst_n) begin
+            stagger_start = -1;
+        end else if (stagger_start >= 0) begin
+            since = core_cycle - stagger_start;
+            for (int e = 1; e < ENGINES; e++) begin
+                if (stagger_held[e] && since >= STAGGER_SLACK && since <= STAGGER * e - STAGGER_SLACK
+                    && s_axis_dest_ready[e]) begin
+                    fail($sformatf("core cycle %0d: dest_ready[%0d] high %0d cycles after the frame's first header",
+                                   core_cycle, e, since));
+                end
+                if (since > STAGGER * e - STAGGER_SLACK && s_axis_dest_ready[e]) stagger_released[e] = 1'b1;
+                if (stagger_held[e] && since == STAGGER * e + STAGGER_SLACK && !stagger_released[e]) begin
+                    fail($sformatf("core cycle %0d: dest_ready[%0d] still low %0d cycles after the frame's first header",
+                                   core_cycle, e, since));
+                end
+            end
+        end
+    end
 
     always @(negedge core_clk) begin
         int chosen;
@@ -523,7 +572,7 @@ module dpe_top_tb;
 
         // Keep an offered beat until it is taken
         if (!s_axis_tvalid) begin
-            if (bad_beats_left > 0 && core_cycle % 3 == 0) begin
+            if (bad_beats_left > 0 && (bad_beat_cycle < 0 ? core_cycle % 3 == 0 : core_cycle >= bad_beat_cycle)) begin
                 bad_beat_now = 1'b1;
                 s_axis_tdest = 3'(6 + (bad_beats_left & 1));
                 s_axis_tdata = {8{mix(32'(bad_beats_left))}};
@@ -628,7 +677,7 @@ module dpe_top_tb;
         m_axis_tready = sink_ready();
         held = m_axis_tvalid && !m_axis_tready;
         held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
-        if (m_axis_tvalid && m_axis_tready) check_output(m_axis_tdata, int'(m_axis_tuser), m_axis_tlast);
+        if (powered && m_axis_tvalid && m_axis_tready) check_output(m_axis_tdata, int'(m_axis_tuser), m_axis_tlast);
     end
 
     // Abandon tiles in flight at a core reset
@@ -644,6 +693,7 @@ module dpe_top_tb;
 
     // Register port
     longint write_cycle = 0;
+    longint write_axil_cycle = 0;
     longint read_cycle = 0;
     longint read_axil_cycle = 0;
 
@@ -666,6 +716,7 @@ module dpe_top_tb;
             if (s_axil_wvalid && s_axil_wready) begin
                 data_done = 1'b1;
                 write_cycle = core_cycle + 1;
+                write_axil_cycle = axil_cycle + 1;
             end
             @(negedge axil_clk_out);
             if (address_done) s_axil_awvalid = 1'b0;
@@ -675,6 +726,38 @@ module dpe_top_tb;
         if (s_axil_bresp !== 2'b00) fail($sformatf("write of %h: bresp %b", address, s_axil_bresp));
         @(negedge axil_clk_out);
         s_axil_bready = 1'b0;
+    endtask
+
+    // Write with the address and data channels apart, the data first for a negative lead,
+    // and the response held back for three cycles
+    task automatic axil_write_apart(input bit [11:0] address, input bit [31:0] data, input int lead);
+        bit address_done, data_done;
+        int tick;
+        @(negedge axil_clk_out);
+        s_axil_awaddr = address;
+        s_axil_wdata = data;
+        s_axil_wstrb = 4'hF;
+        s_axil_bready = 1'b0;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        tick = 0;
+        while (!(address_done && data_done)) begin
+            if (!address_done) s_axil_awvalid = (lead >= 0) || (tick >= -lead);
+            if (!data_done) s_axil_wvalid = (lead <= 0) || (tick >= lead);
+            if (s_axil_awvalid && s_axil_awready) address_done = 1'b1;
+            if (s_axil_wvalid && s_axil_wready) data_done = 1'b1;
+            @(negedge axil_clk_out);
+            tick++;
+            if (address_done) s_axil_awvalid = 1'b0;
+            if (data_done) s_axil_wvalid = 1'b0;
+        end
+        repeat (3) @(negedge axil_clk_out);
+        if (s_axil_bvalid !== 1'b1) fail($sformatf("write of %h apart by %0d: no response held", address, lead));
+        s_axil_bready = 1'b1;
+        @(negedge axil_clk_out);
+        s_axil_bready = 1'b0;
+        @(negedge axil_clk_out);
+        if (s_axil_bvalid !== 1'b0) fail($sformatf("write of %h apart by %0d: response not taken", address, lead));
     endtask
 
     task automatic axil_read(input bit [11:0] address, output bit [31:0] data);
@@ -786,7 +869,7 @@ module dpe_top_tb;
         noc_ready_history[edge_cycle] = noc_out_ready;
         if (noc_out_ready) noc_ready_low_since = -1;
         else if (noc_ready_low_since < 0) noc_ready_low_since = edge_cycle;
-        if (noc_out_valid) noc_arrival(edge_cycle);
+        if (powered && noc_out_valid) noc_arrival(edge_cycle);
 
         // Ready goes west three cycles late
         if (noc_rst_n && noc_reset_edges == 0 && edge_cycle - noc_last_release > 8
@@ -832,7 +915,7 @@ module dpe_top_tb;
     endtask
 
     // Watchdog
-    longint watchdog_cycles = 100000;
+    longint watchdog_cycles = 6 * TILE_CYCLES;
 
     always @(posedge core_clk) begin
         if (core_cycle > watchdog_cycles) begin
@@ -849,6 +932,7 @@ module dpe_top_tb;
         axil_rst_n = 1'b1;
         noc_rst_n = 1'b1;
         noc_last_release = noc_cycle;
+        powered = 1'b1;
         repeat (10) @(posedge core_clk);
         core_in_reset = 1'b0;
     endtask
@@ -890,7 +974,7 @@ module dpe_top_tb;
     task automatic run_workload();
         longint interval, worst;
         int done;
-        watchdog_cycles = 80000;
+        watchdog_cycles = 7 * TILE_CYCLES;
         commit_pose(0);
         @(posedge core_clk);
         for (int k = 0; k < case_tiles; k++) queue_tile(k);
@@ -911,7 +995,30 @@ module dpe_top_tb;
             end
         end
         $display("FIGURE tile_cycles %0d", worst);
-        $display("FIGURE lanes 2");
+        $display("FIGURE lanes %0d", LANES);
+    endtask
+
+    // A frame-0 header waits behind its engine's last beats while frame 1's first header reaches setup
+    task automatic run_frame_order();
+        watchdog_cycles = 4 * TILE_CYCLES;
+        commit_pose(0);
+        @(posedge core_clk);
+        queue_tile(0);
+        queue_tile(6);
+        queue_tile(13);
+        start_frames(1);
+        wait_pose_taken();
+        commit_pose(1);
+        @(posedge core_clk);
+        start_frames(2);
+        wait_tiles(tiles_expected);
+
+        // Check that the two headers met
+        $display("frame 1's first header taken %0d cycles after the last header of frame 0",
+                 tile_header_cycle[13] - tile_header_cycle[6]);
+        if (tile_header_cycle[13] - tile_header_cycle[6] > 16) begin
+            fail("frame 1's first header came too late to pass the last header of frame 0");
+        end
     endtask
 
     task automatic run_backpressure();
@@ -942,7 +1049,7 @@ module dpe_top_tb;
     task automatic run_reset_core();
         longint released;
         int checked_before;
-        watchdog_cycles = 60000;
+        watchdog_cycles = 5 * TILE_CYCLES;
         commit_pose(0);
         @(posedge core_clk);
         for (int e = 0; e < ENGINES; e++) begin
@@ -1087,7 +1194,62 @@ module dpe_top_tb;
         expect_register(IRQ_STATUS, 32'h0, "status cleared");
         repeat (4) @(posedge axil_clk_out);
         if (irq !== 1'b0) fail("irq high with no status bit set");
+        clear_against_set();
         wait_tiles(tiles_expected);
+    endtask
+
+    // Sweep a bad beat across a write-one-to-clear of its status bit
+    longint irq_rise_cycle = -1;
+    bit irq_watch = 1'b0;
+
+    always @(negedge axil_clk_out) begin
+        if (irq_watch && irq === 1'b1 && irq_rise_cycle < 0) irq_rise_cycle = axil_cycle;
+    end
+
+    task automatic clear_against_set();
+        bit [31:0] status;
+        int same_cycle;
+        longint set_edge, clear_edge;
+        same_cycle = 0;
+        axil_write(IRQ_ENABLE, 32'h4);
+        for (int offset = -5; offset <= 4; offset++) begin
+            axil_write(IRQ_STATUS, 32'h4);
+            repeat (4) @(negedge axil_clk_out);
+
+            // Arm the watch, then place the bad beat and the clear
+            irq_rise_cycle = -1;
+            irq_watch = 1'b1;
+            @(negedge axil_clk_out);
+            bad_beat_cycle = core_cycle + 6 + offset;
+            bad_beats_left = 1;
+            repeat (3) @(negedge axil_clk_out);
+            axil_write(IRQ_STATUS, 32'h4);
+            clear_edge = write_axil_cycle;
+            repeat (6) @(negedge axil_clk_out);
+            irq_watch = 1'b0;
+            axil_read(IRQ_STATUS, status);
+            bad_beat_cycle = -1;
+            if (bad_beats_left != 0) fail("the timed bad beat was not taken");
+
+            // The bit must rise, and a clear in the cycle of the set must leave it set
+            set_edge = irq_rise_cycle;
+            if (set_edge < 0) begin
+                fail($sformatf("core cycle %0d: offset %0d: bad destination never raised irq around the clear in register cycle %0d",
+                               core_cycle, offset, clear_edge));
+            end else begin
+                if (set_edge == clear_edge) same_cycle++;
+                $display("offset %0d: bad destination set in register cycle %0d, cleared in %0d, status %h",
+                         offset, set_edge, clear_edge, status);
+                if (status[2] !== (set_edge >= clear_edge)) begin
+                    fail($sformatf("core cycle %0d: bad destination set in register cycle %0d, clear in %0d, status %h",
+                                   core_cycle, set_edge, clear_edge, status));
+                end
+            end
+        end
+        if (same_cycle == 0) fail("no try set bad destination in the cycle of its clear");
+        $display("write-one-to-clear met the set in %0d tries", same_cycle);
+        axil_write(IRQ_STATUS, 32'h4);
+        axil_write(IRQ_ENABLE, 32'h0);
     endtask
 
     task automatic run_registers();
@@ -1126,6 +1288,18 @@ module dpe_top_tb;
         expect_register(IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
         if (irq !== 1'b0) fail("irq high with no status bit set");
 
+        // Address and data on their own cycles, in both orders
+        axil_write_apart(FILTER, 32'h1, 3);
+        expect_register(FILTER, 32'h1, "FILTER with the address first");
+        axil_write_apart(CONFIDENCE, 32'h12345678, -3);
+        expect_register(CONFIDENCE, 32'h12345678, "CONFIDENCE with the data first");
+        axil_write_apart(POSE_BASE + 12'h010, 32'h13572468, 1);
+        expect_register(POSE_BASE + 12'h010, 32'h13572468, "R_11 with the address one cycle first");
+
+        // Restore the values that the checks below expect
+        axil_write(FILTER, 32'h5, 4'b0001);
+        axil_write(CONFIDENCE, 32'h40BB10DD);
+
         // Read-only and unlisted offsets
         axil_write(ID, 32'h12345678);
         expect_register(ID, 32'h44504501, "ID after a write");
@@ -1163,7 +1337,7 @@ module dpe_top_tb;
         bit [31:0] status;
         int lo, hi, offset, frame, engine;
         longint target, latency;
-        watchdog_cycles = 90000;
+        watchdog_cycles = 8 * TILE_CYCLES;
 
         // Pose A, then B committed mid-frame with C written to the shadows after it
         commit_pose(0);
@@ -1189,7 +1363,7 @@ module dpe_top_tb;
         lo = -16;
         hi = 40;
         latency = 4;
-        for (int k = 0; k < 6; k++) begin
+        for (int k = 0; k < case_tiles - 3; k++) begin
             frame = 3 + k;
             engine = tile_engine(3 + k);
             commit_pose(3 + 2 * k);
@@ -1226,7 +1400,7 @@ module dpe_top_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
         keep_going = $test$plusargs("keep_going");
         case (test_name)
-            "workload": load_case("workload");
+            "workload", "frame_order": load_case("workload");
             "reset_core": load_case("reset_core");
             "commit": load_case("commit");
             default: load_case("basic");
@@ -1246,6 +1420,7 @@ module dpe_top_tb;
             "bad_dest": run_bad_dest();
             "registers": run_registers();
             "commit": run_commit();
+            "frame_order": run_frame_order();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
