@@ -255,16 +255,19 @@ module dpe_collector (
 
     always @(posedge output_clk) begin
         m_axis_tdata <= skid_valid_q ? skid_data_q : chosen[127:0];
-        m_axis_tlast <= skid_valid_q ? skid_last_q : chosen[128];
         m_axis_tuser <= skid_valid_q ? skid_tile_q : chosen_tile;
     end
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             m_axis_tvalid <= 1'b0;
+            m_axis_tlast  <= 1'b0;
             skid_valid_q  <= 1'b0;
             tile_done     <= 1'b0;
         end else begin
+            if (output_load) begin
+                m_axis_tlast <= skid_valid_q ? skid_last_q : chosen[128];
+            end
             m_axis_tvalid <= ~output_free | skid_valid_q | load;
             skid_valid_q  <= ~output_free & (skid_valid_q | load);
             tile_done     <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
