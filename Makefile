@@ -144,7 +144,7 @@ equiv-engine:
 	$(call run_equivalence,dpe_engine,$(ENGINE)/rtl.f,$(call last_netlist,dpe_engine),$(ENGINE)/equiv,core_clk,,$(ENGINE)/synth/stages)
 
 equiv-top:
-	$(call run_equivalence,dpe_top,$(TOP)/rtl.f,$(call last_netlist,dpe_top),$(TOP)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n)
+	$(call run_equivalence,dpe_top,$(TOP)/rtl.f,$(call last_netlist,dpe_top),$(TOP)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n,x_any,$(ENGINE_LIB))
 
 # Four-state simulation of a bench run, as in: make sim LEVEL=dpe_engine TEST=+test=zero_motion
 .PHONY: sim
@@ -163,10 +163,10 @@ sim:
 bench: bench-engine bench-top
 
 bench-engine:
-	signoff run signoff/dpe_engine.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/dpe_engine.toml --only lock,design,bench,mutants -j $(THREADS)
 
 bench-top:
-	signoff run signoff/dpe_top.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/dpe_top.toml --only lock,design,bench,mutants -j $(THREADS)
 
 model:
 	bash scripts/run_models.sh
@@ -180,15 +180,18 @@ signoff:
 	$(MAKE) final-engine
 	$(MAKE) abstract ABSTRACT_STAGE=6_final
 	$(MAKE) final-top ABSTRACT_STAGE=6_final
-	signoff run signoff/dpe_engine.toml -j $(THREADS)
-	signoff run signoff/dpe_top.toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/dpe_engine.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dpe_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k xcheck scan-sim check-targets || status=1; \
+	exit $$status
 
 # Continuous integration
 # Every step runs, and the last line counts them. A step that fails while
 # signoff/pending lists it by name is reported as open and not counted.
-CI_STEPS := bench-engine bench-top \
-	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine \
-	abstract synth-top place-top floorplan-top slack-top early-top equiv-top
+CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top \
+	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine check-targets-engine \
+	abstract synth-top place-top floorplan-top slack-top early-top equiv-top check-targets-top
 
 .PHONY: ci
 ci:
@@ -211,3 +214,41 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf build
+
+# Control outputs known after reset, in four states from an unknown start
+.PHONY: xcheck xcheck-engine xcheck-top
+XCHECK_ARGS ?=
+xcheck: xcheck-engine xcheck-top
+
+xcheck-engine xcheck-top: xcheck-%:
+	mkdir -p build/dpe_$*/xcheck
+	printf '%s\n' $(call design_files,dpe_$*) $(sort $(wildcard sim/*/*.v)) tests/xcheck/dpe_$*_xcheck.sv > build/dpe_$*/xcheck/files.f
+	$(call run_xcheck,dpe_$*_xcheck,build/dpe_$*/xcheck/files.f,$(XCHECK_ARGS),build/dpe_$*/xcheck/sim.log)
+
+# Targets that sign-off does not measure, on the last layout of each level
+# CORRUPT=noc or CORRUPT=slvt breaks the loaded copy to show a failure, and
+# HOLD_LIMIT=7 holds the hold buffer share to its limit after the ECO.
+.PHONY: check-targets check-targets-engine check-targets-top
+last_layout = $(or $(wildcard build/$(1)/final.def),build/$(1)/placed.def)
+CORRUPT ?=
+target_settings = CORRUPT=$(CORRUPT) $(if $(HOLD_LIMIT),HOLD_LIMIT=$(HOLD_LIMIT))
+
+check-targets: check-targets-engine check-targets-top
+
+check-targets-engine:
+	LAYOUT=$(call last_layout,dpe_engine) $(target_settings) openroad -exit -no_splash scripts/check_targets.tcl
+
+check-targets-top:
+	LAYOUT=$(call last_layout,dpe_top) ENGINE_LAYOUT=$(call last_layout,dpe_engine) EXTRA_LEFS=$(ENGINE_LEF) \
+		$(target_settings) openroad -exit -no_splash scripts/check_targets.tcl
+
+# Scan shift through every chain of the placed netlists
+# At the top the engines are shift registers of their own chain lengths.
+# SCAN_ARGS=--drop-flop checks against a chain file with one flop missing.
+.PHONY: scan-sim scan-sim-engine scan-sim-top
+SCAN_ARGS ?=
+
+scan-sim: scan-sim-engine scan-sim-top
+
+scan-sim-engine scan-sim-top: scan-sim-%:
+	python3 scripts/scan_shift_sim.py dpe_$* --threads $(THREADS) $(SCAN_ARGS)

@@ -1,0 +1,243 @@
+Project checks
+==============
+
+Both levels carry full scan, three clock domains that each take their reset
+through a synchronizer, and a NoC link that must keep exactly three register
+stages. The sign-off command does not trace scan chains, does not start a
+simulation from an unknown state, and does not measure the SLVT share, the NoC
+stages or the hold buffer share. Three checks of the project cover these. Each
+prints a line for every check as it runs, ends with ``N passed, N failed`` and
+exits with a non-zero code on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - reads
+     - time
+   * - ``make scan-sim-engine``, ``make scan-sim-top``
+     - ``build/<level>/placed.v`` and the level's ``scan_chains.tsv``
+     - 5 minutes at the engine and 6 to 12 at the top to build, then seconds
+   * - ``make xcheck-engine``, ``make xcheck-top``
+     - the level's RTL and ``tests/xcheck/<level>_xcheck.sv``
+     - a few seconds
+   * - ``make check-targets-engine``, ``make check-targets-top``
+     - ``build/<level>/final.def``, or ``placed.def`` before routing
+     - a few seconds
+
+``make scan-sim``, ``make xcheck`` and ``make check-targets`` run both levels,
+the engine first. Build the placed levels with ``make place-top`` before you
+run the scan shift or the targets.
+
+Scan shift
+----------
+
+``scripts/scan_shift_sim.py`` first follows every chain through the placed
+netlist in the order that the chain file gives. From ``scan_in[k]`` it walks
+through buffers and inverters to the next scan element, which must be the SI
+pin of the next flop in the file or the ``scan_in[k]`` pin of the next engine,
+and ends at ``scan_out[k]``. Any other scan element on the way is a fault. The
+walk counts the chain length and the inversions, one for every SDFH (which has
+only QN) and one for every inverter on a hop. At the top, an engine counts with
+the length and polarity of its own chain of the same number, taken from the
+engine's netlist and chain file in the same way.
+
+The script then builds a Verilator model of the whole placed netlist and
+shifts with ``scan_en`` and ``scan_mode`` at 1 and both clocks driven together.
+Each chain gets its own pseudo-random pattern. After as many cycles as the
+chain is long, ``scan_out[k]`` must show the pattern, inverted when the walk
+found an odd count of inversions, for 128 bits. The cell models come from the
+kit's slow Liberty through Yosys ``read_liberty``, which leaves out the clock
+gates, so the project's own model in ``sim/macros`` stands in for every clock
+gate size and Vt. Taps get empty modules.
+
+At the top, the six engines are modeled as shift registers with the length
+and polarity of each engine chain, as the walk found them in the engine's own
+netlist. The engine's inside is covered by its own run. With
+``SCAN_ARGS='--engines netlist'`` the engines run on their placed netlist
+instead, but Verilator had not finished reading that design after 21 minutes
+and 7 GB, so this form has not been run to the end.
+
+The build is kept in ``build/<level>/scan_sim/obj`` and used again while the
+netlist and models stay the same. The lengths and polarity are read at run time
+from ``expected.hex`` in the same folder.
+
+.. list-table:: Placed netlists
+   :header-rows: 1
+
+   * - level
+     - chains
+     - length
+     - polarity
+     - result
+   * - engine
+     - 8
+     - 1,814 flops each
+     - not inverting
+     - 16 passed, 0 failed
+   * - top, chains 0 to 6
+     - 7
+     - 14,084 (3,200 top flops and six engines)
+     - not inverting
+     - 20 passed, 0 failed, engines as stubs
+   * - top, chain 7
+     - 1
+     - 14,085
+     - inverting
+     -
+   * - top, chains 8 and 9 (``noc_clk``)
+     - 2
+     - 784
+     - not inverting
+     -
+
+Control outputs after reset
+---------------------------
+
+``make xcheck`` runs a small four-state bench of each level's RTL in the
+simulator. Every register and memory starts at X. The bench applies reset and
+then watches the control outputs at every falling clock edge through a few
+hundred idle cycles and a few transfers. It also checks that the transfers
+complete, so a bench that stalls cannot pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - watched outputs
+     - transfers
+   * - engine
+     - ``dist_credit``, ``coll_valid``, ``coll_last``
+     - one packet of 2,825 beats with every window depth zero, and its 842
+       result beats with a collector credit returned for each
+   * - top
+     - ``s_axis_tready``, ``s_axis_dest_ready``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``axil_clk_out``, ``irq``, the AXI4-Lite readies and
+       valids, ``noc_in_ready``, ``noc_out_valid``
+     - register writes (``IRQ_ENABLE``, ``COMMIT``) and reads (``STATUS``,
+       ``ID``), four NoC beats, one tile of 705 stream beats to engine 0 and its
+       421 result beats
+
+At the engine, the outputs are watched after four cycles of reset. At the top,
+all three resets are held low for 16 core cycles and the core and NoC outputs
+are watched after ten. The AXI4-Lite outputs and ``irq`` are
+watched only from 24 core cycles after the release, because the divided clock
+stops while both ``core_rst_n`` and ``axil_rst_n`` are low, so the register
+domain takes its reset after the release.
+
+.. list-table:: RTL results
+   :header-rows: 1
+
+   * - level
+     - result
+   * - engine
+     - 6 passed, 0 failed
+   * - top
+     - 4 passed, 6 failed
+
+At the top, ``m_axis_tlast`` stays X from reset until the first result beat
+(18,533 samples). The collector loads it from the unreset skid register and
+buffers through a gated clock, and only ``m_axis_tvalid`` has a reset. Every
+other watched output is known. With ``m_axis_tlast`` cleared by the core reset
+in a scratch copy of ``dpe_collector.v``, the same bench gives 10 passed, 0
+failed.
+
+Targets
+-------
+
+``scripts/check_targets.tcl`` reads a level's layout in OpenROAD and checks
+the targets below. A standard cell is any kit cell except taps, fillers and
+decaps, and the counts and areas cover standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - rule
+   * - ``slvt_share``
+     - both
+     - at most 32% of the level's standard cells are SLVT (``_SL``)
+   * - ``slvt_share_block``
+     - top
+     - at most 32% of the cells of the top and six engines together, with
+       the engine counted from the components of its own layout
+   * - ``noc_stages``
+     - top
+     - each of the 520 NoC wires reaches its own port through exactly three
+       registers and reaches no other NoC output
+   * - ``hold_share``
+     - both
+     - area of the hold buffers (instances ``hold<N>`` of the repair) over
+       the standard cell area, reported, and held below 7% when you set
+       ``HOLD_LIMIT=7`` after the B0 ECO
+
+The 520 NoC wires are the 512 data and 6 user bits and ``noc_in_valid``, which
+go east, and ``noc_out_ready``, which goes west to ``noc_in_ready``. The trace
+runs forward from each input port through every load and counts a register
+when it enters at D. It stops at a fourth register, at SI, SE and clock pins,
+and at clock gates and macros. Data and user bits may pass buffers and
+inverters only, with an even count of inversions, because each SDFH register
+gives QN and synthesis places an inverter beside it. Valid and ready also pass
+the AND gates of the handshake and of the stage resets, which the link needs,
+and the script lists their cell types. The last flop of each NoC scan chain
+drives ``scan_out`` through a buffer, so the scan outputs are not counted as
+ports that a NoC wire reaches.
+
+.. list-table:: Placed layouts
+   :header-rows: 1
+
+   * - check
+     - engine
+     - top
+   * - SLVT share
+     - 8,249 of 75,913 cells, 10.87%
+     - 8,079 of 82,392 cells, 9.81%
+   * - SLVT share of the whole block
+     -
+     - 57,573 of 537,870 cells, 10.70%
+   * - NoC stages
+     -
+     - 520 wires, no fault; valid and ready pass AND2x2 and NOR2x1
+   * - hold buffer share
+     - 49 buffers, 3.8 of 11,531.4 um2, 0.03%
+     - none, 0.00%
+
+Failing inputs
+--------------
+
+Every check was run once on a bad input. These runs change only a copy, so
+you can repeat them at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bad input
+     - result
+   * - ``make scan-sim-engine SCAN_ARGS=--drop-flop``
+     - a copy of the chain file without the middle flop of chain 0
+     - the order check of chain 0 and its shift fail (531 of 1,035 bits
+       wrong), 14 passed, 2 failed
+   * - ``make scan-sim-top SCAN_ARGS=--drop-flop``
+     - the same at the top
+     - the order check of chain 0 and its shift fail (63 of 130 bits
+       wrong), 18 passed, 2 failed
+   * - ``make xcheck-engine XCHECK_ARGS=+no_reset``
+     - the bench never asserts reset
+     - every control output stays X, 0 passed, 6 failed
+   * - ``make check-targets-top CORRUPT=noc``
+     - stage 2 of ``noc_in_data[5]`` bypassed in the loaded layout
+     - ``noc_stages`` fails with 2 registers and an inverted bit
+   * - ``make check-targets-top CORRUPT=slvt``
+     - every RVT inverter and buffer swapped to SLVT in the loaded layout
+     - ``slvt_share`` fails at 40.77%
+
+Not covered
+-----------
+
+The scan shift uses a zero-delay model, so it shows connectivity and polarity
+of the chains but no shift timing, which sign-off checks in the shift mode.
+The scan shift and the targets were run on the placed layouts only. After
+routing, give the script the routed netlist with ``--netlist`` and its chain
+file with ``--chains``. The four-state check runs on RTL, not on a netlist.
