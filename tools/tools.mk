@@ -24,9 +24,12 @@ define run_synthesis
 endef
 
 # Layout flow
+# laypnr's tree builder takes limits on skew and slew of its own, which the
+# level's settings give as CTS_MAX_SKEW and CTS_MAX_SLEW (ps).
 # $(1) level, $(2) netlist, $(3) SDC, $(4) work folder, then the flow's
 # targets and variables
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	'CTS_TOOL_ARGS=-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)' \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(4) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
