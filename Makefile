@@ -95,6 +95,9 @@ $(ENGINE_LEF): $(ENGINE)/views.inputs
 	$(call run_abstract,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc,$(ENGINE)/$(ABSTRACT_FLOW),$(ABSTRACT_STAGE),$(ENGINE))
 
 # Routing and GDS
+# Each level is routed, filled and streamed from its synthesized netlist, and
+# leaves its picture in doc/. The engine also writes its views for the top
+# from the routed database, and the top is built on those.
 final-engine: $(ENGINE)/final.def
 
 $(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
@@ -102,14 +105,18 @@ $(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
 
 $(ENGINE)/final.def: $(ENGINE)/final.inputs
 	$(call run_final,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
+	python3 scripts/gds_pin_metal.py $(ENGINE)/dpe_engine.gds
+	$(call run_abstract,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc,$(ENGINE)/final_flow,6_final,$(ENGINE))
+	PICTURE_WIDTH=800 scripts/layout_picture.sh $@ doc/layout_engine.png
 
 final-top: $(TOP)/final.def
 
-$(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+$(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE)/final.def FORCE
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
 
 $(TOP)/final.def: $(TOP)/final.inputs
 	$(call run_final,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+	scripts/layout_picture.sh $@ doc/layout_top.png $(ENGINE_LEF)
 
 # Checks of the placed levels
 .PHONY: early early-engine early-top floorplan-engine floorplan-top slack-engine slack-top
@@ -178,8 +185,7 @@ cases:
 .PHONY: signoff
 signoff:
 	$(MAKE) final-engine
-	$(MAKE) abstract ABSTRACT_STAGE=6_final
-	$(MAKE) final-top ABSTRACT_STAGE=6_final
+	$(MAKE) final-top
 	@status=0; \
 	signoff run signoff/dpe_engine.toml -j $(THREADS) || status=1; \
 	signoff run signoff/dpe_top.toml -j $(THREADS) || status=1; \

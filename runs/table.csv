@@ -19,3 +19,9 @@ synth-6,dpe_top,synthesis,-87,-6879,,,,11136,,56742,27605,0.035,top-placement-cl
 place-8,dpe_top,placement,-122,-1047,9,,,,,,,,top-placement-closing.rst
 place-9,dpe_top,placement,-36,-85,8,,,,,85510,27605,,top-placement-closing.rst
 place-10,dpe_top,placement,-73,-3293,5,,,,,85797,27599,,top-placement-closing.rst
+route-1,dpe_engine,global route,-21,-759,1,8477,,,,,14512,,engine-route.rst
+route-2,dpe_engine,detailed route,-14,-258,,0,13,,,,14512,,engine-route.rst
+route-3,dpe_engine,gds,-42,-5000,3,0,0,12069,14601,81092,14512,0.144,engine-route.rst
+route-4,dpe_top,gds,3,0,-264,0,0,,,,27173,,top-route.rst
+route-5,dpe_top,gds,-14,-49,-28,0,0,17233,,98112,27173,,top-route.rst
+route-6,dpe_top,gds,-99,-439,-28,0,0,18217,,110360,27605,,top-route.rst

@@ -27,16 +27,26 @@ foreach net {VDD VSS} {
 }
 
 # Time the layout
+# A routed layout is timed with its extracted wires, read for each corner, and
+# with the clocks propagated through the built tree.
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
-    read_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
 }
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 > $out/${name}_paths.txt
+report_checks -path_delay min -group_path_count 5 >> $out/${name}_paths.txt
 report_tns > $out/${name}_tns.txt
+if {[file exists $spef]} {
+    report_clock_skew >> $out/${name}_paths.txt
+    report_clock_latency >> $out/${name}_paths.txt
+}
 
 # Write the summary
 set handle [open $out/${name}_summary.txt w]

@@ -38,11 +38,13 @@ trap 'rm -f "$script"' EXIT
   echo "read_def $def"
   echo "save_image -width $width \\"
   echo "  -display_option {Nets/Power false} -display_option {Nets/Ground false} \\"
-  echo "  -display_option {Layers/M1 false} -display_option {Layers/M2 false} $png"
+  echo "  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \\"
+  echo "  -display_option {Layers/M3 false} $png"
 } >"$script"
 echo "Drawing $def into $png"
-QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit "$script" >"${png%.png}.log" 2>&1 || {
-  tail -20 "${png%.png}.log" >&2
+log="${def%.def}_picture.log"
+QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit "$script" >"$log" 2>&1 || {
+  tail -20 "$log" >&2
   exit 1
 }
 echo "Wrote $png"

@@ -47,3 +47,31 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/repair_timing.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree
+# SLVT buffers keep the insertion near 255 ps at the slow corner, where RVT ones
+# reached 360, and the tree gets no spacing rule, for which the macro channels
+# have no tracks. The tool's own skew and slew options come from tools.mk as
+# CTS_TOOL_ARGS. The SRAM clock pins come off the tree before it is built and
+# go back on branches that lead the registers driving them by SRAM_CLOCK_LEAD
+# (ps) at the fast corner, where SRAM hold binds.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS) \
+  -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export SRAM_CLOCK_LEAD = 30
+export SRAM_CLOCK_SCENE = fast
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# Repair after the tree
+# A slew margin of 31% repairs toward 110 ps under the 160 ps limit.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_MEND_BUFFER = BUFx2_ASAP7_75t_R
+export REPAIR_SLEW_MARGIN = 31
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_pre.tcl

@@ -117,6 +117,11 @@ if {[llength $banks] != 16 || [llength $lumas] != 2 || [llength $lines] != 2 || 
 set x0 [expr {$margin}]
 set y0 [expr {$margin}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+
+# Keep two rows between stacked macros
+# A pin at the top edge of the lower macro lies closer than the M4 spacing to
+# the obstruction of an abutting macro, which the router cannot repair.
+set stack_gap [expr {2 * $row_height}]
 for {set pair 0} {$pair < 5} {incr pair} {
   set west_x [expr {$x0 + $pair * $pair_width}]
   set east_x [expr {$west_x + $column_width + $channel}]
@@ -126,7 +131,7 @@ for {set pair 0} {$pair < 5} {incr pair} {
       foreach set_index {0 1} {
         set inst [lindex $banks [expr {8 * $set_index + $column}]]
         place_macro -macro_name [$inst getName] -orientation $orient \
-          -location [list $column_x [expr {$y0 + $set_index * $bank_height}]]
+          -location [list $column_x [expr {$y0 + $set_index * ($bank_height + $stack_gap)}]]
       }
     } else {
       set inst [lindex $lumas [expr {$column - 8}]]
@@ -143,7 +148,7 @@ foreach inst [concat $lines $samples] {
   set width [expr {double([$master getWidth]) / $dbu}]
   place_macro -macro_name [$inst getName] -orientation R0 \
     -location [list [expr {$x0 + $core_width - $width}] $stack_y]
-  set stack_y [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  set stack_y [expr {double([[$inst getBBox] yMax]) / $dbu + $stack_gap}]
 }
 
 # Fix the macros and give them halos

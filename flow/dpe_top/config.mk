@@ -54,3 +54,28 @@ export MAX_ROUTING_LAYER = M7
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
+
+# Clock tree
+# The engines are sinks of core_clk with their own insertion delay counted.
+# The tree is built as in the engine, and the tool's own skew and slew options
+# come from tools.mk as CTS_TOOL_ARGS.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS) \
+  -buf_list "BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# Repair after the tree
+# A slew margin of 31% repairs toward 110 ps under the 160 ps limit.
+export HOLD_SLACK_MARGIN = 10
+export HOLD_MEND_BUFFER = BUFx2_ASAP7_75t_R
+export REPAIR_SLEW_MARGIN = 31
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_pre.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(ENGINE_VIEWS)/dpe_engine.gds

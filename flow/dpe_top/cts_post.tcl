@@ -1,0 +1,52 @@
+# Top clock tree completion
+
+set block [ord::get_db_block]
+
+# Mean rising arrival over pins, at one corner
+proc mean_arrival {pins clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    return "-"
+  }
+  return [format %.1f [expr {$sum / $count}]]
+}
+
+proc register_clock_pins {pattern clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock]] {
+    if {[regexp $pattern [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Report the engines against the top registers
+# The tree counts each engine's own insertion delay from its timing view, so
+# an engine pin is due earlier than the top registers by that delay.
+foreach scene {slow fast} {
+  puts "Clock tree at $scene: core_clk top registers [mean_arrival [all_registers -clock_pins -rise_clock [get_clocks core_clk]] core_clk $scene] ps"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins [$inst getName]/core_clk]
+      puts "Clock tree at $scene: [$inst getName]/core_clk [mean_arrival $pin core_clk $scene] ps"
+    }
+  }
+  puts "Clock tree at $scene: axil_clk registers [mean_arrival [all_registers -clock_pins -rise_clock [get_clocks axil_clk]] axil_clk $scene] ps,\
+    axil_clk_out [mean_arrival [get_ports axil_clk_out] {[^ ]+} $scene] ps"
+  foreach stage {1 2 3} {
+    set pins [register_clock_pins "u_noc_link\[./\]u_stage$stage\[./\]" noc_clk]
+    puts "Clock tree at $scene: noc_clk stage $stage [mean_arrival $pins noc_clk $scene] ps over [llength $pins] registers"
+  }
+}
+
+# Repair against the built tree
+source [file join [file dirname [info script]] .. common cts_repair.tcl]

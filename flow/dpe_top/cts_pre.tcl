@@ -1,0 +1,4 @@
+# Top clock tree preparation
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
