@@ -90,7 +90,8 @@ endef
 # $(9) x_any to let open values of the RTL take any value, $(10) timing view
 # of the black box
 cut_box_scan = $(if $(1),perl -i -ne 'if (/^\s*$(1)\s+\S+\s*\(/) { $$in = 1 } if ($$skip) { if (s/^[^()]*\)//) { $$skip = 0 } else { next } } elsif ($$in && !s/\.scan_in\s*\([^()]*\)/.scan_in()/ && s/\.scan_in\s*\([^()]*$$/.scan_in()/) { $$skip = 1 } $$in = 0 if !$$skip && /\);\s*$$/; print' $(2))
-equiv_libs = $(KIT_LIBS) $(MACRO_LIBS) $(10)
+# The job runs in the work folder, so the block's view is given by its real path.
+equiv_libs = $(KIT_LIBS) $(MACRO_LIBS) $(if $(10),$(realpath $(10)))
 
 define run_equivalence
 	@echo "== equivalence of $(1): $(3)"
