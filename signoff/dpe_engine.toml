@@ -58,3 +58,9 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Ports that the engine keeps but does not read
+[[allow]]
+what = "unread_input"
+names = ["dist_last", "scan_mode"]
+reason = "a packet's length follows from its header, so the engine needs no last flag; the engine has no synchronizer, divider or reset bypass for scan_mode to select, and both ports stay so that the engine's pins match the link and the top's test controls"
