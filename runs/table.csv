@@ -25,3 +25,6 @@ route-3,dpe_engine,gds,-42,-5000,3,0,0,12069,14601,81092,14512,0.144,engine-rout
 route-4,dpe_top,gds,3,0,-264,0,0,,,,27173,,top-route.rst
 route-5,dpe_top,gds,-14,-49,-28,0,0,17233,,98112,27173,,top-route.rst
 route-6,dpe_top,gds,-99,-439,-28,0,0,18217,,110360,27605,,top-route.rst
+route-7,dpe_top,gds,-97,-1235,-13,0,0,17347,,98673,27605,,top-route-timing.rst
+route-8,dpe_top,gds,-46,-110,12,0,0,17812,,101859,27605,,top-route-timing.rst
+route-9,dpe_top,gds,-94,-1072,11,0,0,18054,,105490,27605,,top-route-timing.rst

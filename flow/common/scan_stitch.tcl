@@ -227,6 +227,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set old_net $output_net
   set output_net [odb::dbNet_create $block "scan_chain_${chain}_out"]
   $output_port connect $output_net
+
+  # Rename the old net if it keeps other loads
+  # A netlist written from the layout would join a net that still bears the
+  # port's name to the port, and with it every load that the net keeps.
+  if {[$old_net getName] eq [$output_port getName]} {
+    $old_net rename "scan_chain_${chain}_tie"
+  }
   set old_loads [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isOutputSignal}] 1]
   if {[llength [$old_net getBTerms]] == 0 && [llength $old_loads] == 0} {
     foreach iterm [$old_net getITerms] {

@@ -48,5 +48,8 @@ foreach scene {slow fast} {
   }
 }
 
+# Follow the tree with the scan chains
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Repair against the built tree
 source [file join [file dirname [info script]] .. common cts_repair.tcl]
