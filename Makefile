@@ -143,6 +143,21 @@ slack-engine slack-top: slack-%:
 	@grep -q '^supply ok' build/dpe_$*/placed_summary.txt
 	@awk '/^setup_slack_ps/ { exit !($$2 >= 0) }' build/dpe_$*/placed_summary.txt || grep '^dpe_$*:slack' signoff/pending
 
+# Router violations, an illegal placement, an open supply or negative slack
+# of a routed level fail unless signoff/pending lists the level's slack.
+.PHONY: routed-engine routed-top
+routed-engine routed-top: routed-%:
+	@echo "== routed design of dpe_$*"
+	@cat build/dpe_$*/final_summary.txt
+	@grep -q '^placement ok' build/dpe_$*/final_summary.txt
+	@grep -q '^supply ok' build/dpe_$*/final_summary.txt
+	@report=build/dpe_$*/final_flow/reports/asap7/dpe_$*/base/5_route_drc.rpt; \
+	test -f $$report; \
+	echo "router violation report: $$(grep -c . $$report) lines"; \
+	test ! -s $$report
+	@awk '/^setup_slack_ps/ { exit !($$2 >= 0) }' build/dpe_$*/final_summary.txt || grep '^dpe_$*:slack' signoff/pending
+	@awk '/^hold_slack_ps/ { exit !($$2 >= 0) }' build/dpe_$*/final_summary.txt || grep '^dpe_$*:slack' signoff/pending
+
 # Equivalence of the last netlist with the RTL
 .PHONY: equiv equiv-engine equiv-top
 equiv: equiv-engine equiv-top
@@ -197,7 +212,8 @@ signoff:
 # signoff/pending lists it by name is reported as open and not counted.
 CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top \
 	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine check-targets-engine \
-	abstract synth-top place-top floorplan-top slack-top early-top equiv-top check-targets-top
+	abstract synth-top place-top floorplan-top slack-top early-top equiv-top check-targets-top \
+	final-engine routed-engine equiv-engine final-top routed-top equiv-top
 
 .PHONY: ci
 ci:
