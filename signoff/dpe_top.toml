@@ -72,3 +72,15 @@ scheme = "other"
 from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
 modes = ["shift"]
 reason = "in shift the synchronizers are bypassed and the tester drives the resets in step with its clocks"
+
+# Outputs that hold one value by the specification
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface states"
+
+# Address bits that select a byte within a register
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32 bits wide at 4-byte offsets, so the two low address bits select nothing and byte lanes come from s_axil_wstrb"
