@@ -28,7 +28,7 @@ route-6,dpe_top,gds,-99,-439,-28,0,0,18217,,110360,27605,,top-route.rst
 route-7,dpe_top,gds,-97,-1235,-13,0,0,17347,,98673,27605,,top-route-timing.rst
 route-8,dpe_top,gds,-46,-110,12,0,0,17812,,101859,27605,,top-route-timing.rst
 route-9,dpe_top,gds,-94,-1072,11,0,0,18054,,105490,27605,,top-route-timing.rst
-ci-1600c29,dpe_engine,placement,-22,,1,,,,,,,,README.rst
-ci-1600c29,dpe_top,placement,-29,,9,,,,,,,,README.rst
-ci-1600c29,dpe_engine,gds,-41,,3,0,0,,,183232,,,engine-route.rst
-ci-1600c29,dpe_top,gds,-97,,-13,0,0,,,275116,,,top-route-timing.rst
+ci-1600c29,dpe_engine,placement,-22,,1,,,,,,,,engine-placement-timing.rst
+ci-1600c29,dpe_top,placement,-29,,9,,,,,,,,top-placement-closing.rst
+ci-1600c29,dpe_engine,gds,-41,,3,0,0,,,,,,engine-route.rst
+ci-1600c29,dpe_top,gds,-97,,-13,0,0,,,,,,top-route-timing.rst
