@@ -80,13 +80,17 @@ First review
      - medium
      - SRAM clock pins on their own branch about 30 ps early; A0 repairs hold
        with a 10 ps margin and keeps room in the pin channels.
-     - routed layout: hold-buffer share and B0 added cells (not yet run)
+     - routed layout: hold-buffer share 2.6% at the engine and 5.7% at the
+       top in A0 (runs/engine-route.rst, runs/top-route-timing.rst); B0's
+       added cells not yet run
    * - 8
      - An IR split of 0.5% engine and 1.5% top leaves the top short at
        2.1 W/mm2.
      - medium
      - 0.4% engine and 1.6% top, bumps at most 45 um apart on each rail.
-     - ``signoff`` ir at both levels with the bump map (not yet run)
+     - ``signoff`` ir at both levels with the bump map: 0.91% at the engine
+       and 3.4% at the top, both over their shares (runs/signoff-engine-first.rst,
+       runs/signoff-top-first.rst)
 
 Lower-severity notes
 --------------------
@@ -101,7 +105,7 @@ Lower-severity notes
    * - A 45 um spine carries about 810 long wires at 70% of its tracks
        before local nets.
      - Spine of about 55 um.
-     - top global route (not yet run)
+     - top global and detailed route with no overflow (runs/top-route.rst)
    * - About 15,000 engine flip-flops take most of the cell area once they
        are scan flip-flops.
      - Outline sized from the synthesized area with scan and repair counted.
