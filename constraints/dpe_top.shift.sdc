@@ -21,6 +21,11 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # and the functional path of every flip-flop.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Resets
+# The tester holds every reset inactive while it shifts, since a reset would
+# clear the chains.
+set_case_analysis 1 [get_ports {core_rst_n axil_rst_n noc_rst_n}]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -35,10 +40,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Core side ports
-# The resets act directly in shift and are driven by the tester like any
-# other input.
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n axil_rst_n s_axis_tdata* s_axis_tdest* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {s_axis_tdata* s_axis_tdest* s_axis_tuser* s_axis_tlast s_axis_tvalid m_axis_tready s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max 2500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
@@ -48,7 +51,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # NoC side ports
 set noc_outside [at_mean_arrival noc_clk]
-set noc_inputs [get_ports {noc_rst_n noc_in_data* noc_in_user* noc_in_valid noc_out_ready scan_in[8] scan_in[9]}]
+set noc_inputs [get_ports {noc_in_data* noc_in_user* noc_in_valid noc_out_ready scan_in[8] scan_in[9]}]
 set_input_delay {*}$noc_outside -max 2500 $noc_inputs
 set_input_delay {*}$noc_outside -min 0 $noc_inputs
 

@@ -13,6 +13,7 @@
     "rtl/dpe_noc_stage.v",
     "rtl/cell_clock_buffer.v",
     "rtl/cell_clock_mux.v",
+    "rtl/cell_test_mux.v",
     "rtl/cell_sync2.v",
     "rtl/dpe_engine.v",
     "rtl/eng_ingress.v",

@@ -31,7 +31,14 @@ module dpe_clk_rst (
         .q   (divider_sync_n)
     );
 
-    wire divider_rst_n = scan_mode ? divider_request_n : divider_sync_n;
+    wire divider_rst_n;
+
+    cell_test_mux u_divider_bypass (
+        .functional (divider_sync_n),
+        .test       (divider_request_n),
+        .test_mode  (scan_mode),
+        .muxed      (divider_rst_n)
+    );
 
     // Divide core_clk by two
     reg divider_q;
@@ -97,10 +104,40 @@ module dpe_clk_rst (
         core_link_q  <= {6{core_sync_n}};
     end
 
-    assign core_ready_rst_n = scan_mode ? core_rst_n : core_ready_q;
-    assign core_port_rst_n  = scan_mode ? core_rst_n : core_port_q;
-    assign core_logic_rst_n = scan_mode ? core_rst_n : core_logic_q;
-    assign core_link_rst_n  = scan_mode ? {6{core_rst_n}} : core_link_q;
+    // Bypass the synchronizers in scan mode
+    cell_test_mux u_core_ready_bypass (
+        .functional (core_ready_q),
+        .test       (core_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (core_ready_rst_n)
+    );
+
+    cell_test_mux u_core_port_bypass (
+        .functional (core_port_q),
+        .test       (core_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (core_port_rst_n)
+    );
+
+    cell_test_mux u_core_logic_bypass (
+        .functional (core_logic_q),
+        .test       (core_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (core_logic_rst_n)
+    );
+
+    genvar core_link_index;
+
+    generate
+        for (core_link_index = 0; core_link_index < 6; core_link_index = core_link_index + 1) begin : g_core_link_bypass
+            cell_test_mux u_bypass (
+                .functional (core_link_q[core_link_index]),
+                .test       (core_rst_n),
+                .test_mode  (scan_mode),
+                .muxed      (core_link_rst_n[core_link_index])
+            );
+        end
+    endgenerate
 
     // Register reset stages
     wire axil_request_n = axil_rst_n & restart_q[7];
@@ -119,8 +156,20 @@ module dpe_clk_rst (
         axil_logic_q <= axil_ready_q;
     end
 
-    assign axil_ready_rst_n = scan_mode ? axil_rst_n : axil_ready_q;
-    assign axil_logic_rst_n = scan_mode ? axil_rst_n : axil_logic_q;
+    // Bypass the synchronizers in scan mode
+    cell_test_mux u_axil_ready_bypass (
+        .functional (axil_ready_q),
+        .test       (axil_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (axil_ready_rst_n)
+    );
+
+    cell_test_mux u_axil_logic_bypass (
+        .functional (axil_logic_q),
+        .test       (axil_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (axil_logic_rst_n)
+    );
 
     // NoC reset stages
     // Each NoC stage gets a ready stage of its own, and keeps its logic stage
@@ -140,7 +189,25 @@ module dpe_clk_rst (
         noc_stage_q <= {3{noc_sync_n}};
     end
 
-    assign noc_ready_rst_n = scan_mode ? noc_rst_n : noc_ready_q;
-    assign noc_stage_rst_n = scan_mode ? {3{noc_rst_n}} : noc_stage_q;
+    // Bypass the synchronizer in scan mode
+    cell_test_mux u_noc_ready_bypass (
+        .functional (noc_ready_q),
+        .test       (noc_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (noc_ready_rst_n)
+    );
+
+    genvar noc_stage_index;
+
+    generate
+        for (noc_stage_index = 0; noc_stage_index < 3; noc_stage_index = noc_stage_index + 1) begin : g_noc_stage_bypass
+            cell_test_mux u_bypass (
+                .functional (noc_stage_q[noc_stage_index]),
+                .test       (noc_rst_n),
+                .test_mode  (scan_mode),
+                .muxed      (noc_stage_rst_n[noc_stage_index])
+            );
+        end
+    endgenerate
 
 endmodule

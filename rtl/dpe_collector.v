@@ -45,20 +45,14 @@ module dpe_collector (
             // Beats from the link stage beside the engine are taken here first,
             // so that the hop along the spine ends in a register and not in
             // the pointer and fill logic. A credit takes one cycle longer to
-            // come back.
+            // come back. The data register loads every cycle and has no clock
+            // gate, because a gate enable from the far end of the spine left
+            // too little of the cycle after the tree.
             reg        arrive_valid_q;
             reg [63:0] arrive_data_q;
             reg        arrive_last_q;
-            wire       arrive_clk;
 
-            cell_clock_gate u_arrive_gate (
-                .clk         (core_clk),
-                .enable      (coll_valid[e]),
-                .test_enable (scan_en),
-                .gated_clk   (arrive_clk)
-            );
-
-            always @(posedge arrive_clk) begin
+            always @(posedge core_clk) begin
                 arrive_data_q <= coll_data[64*e +: 64];
                 arrive_last_q <= coll_last[e];
             end

@@ -20,7 +20,7 @@ module dpe_setup_multiplier (
     reg        [14:0] one_q [0:1];
     reg        [14:0] two_q [0:1];
     reg        [14:0] three_q [0:1];
-    reg        [7:1]  top_q [0:1];
+    reg        [6:0]  top_q [0:1];
 
     wire signed [33:0] triple       = {{2{a[31]}}, a} + {a[31], a, 1'b0};
     wire signed [33:0] minus_triple = {{2{a[31]}}, a} + {~a, 2'b11} + 34'sd1;
@@ -40,7 +40,7 @@ module dpe_setup_multiplier (
                 three_q[c][d] <= b[2*d +: 2] == 2'd3;
             end
             for (d = 1; d < 8; d = d + 1) begin
-                top_q[c][d] <= b[32:30] == d[2:0];
+                top_q[c][d-1] <= b[32:30] == d[2:0];
             end
         end
     end
@@ -95,13 +95,13 @@ module dpe_setup_multiplier (
                 assign high = choose({one_q[1][2*k + 1], one_q[0][2*k + 1]}, {two_q[1][2*k + 1], two_q[0][2*k + 1]},
                                      {three_q[1][2*k + 1], three_q[0][2*k + 1]}, single, double, triple3);
             end else begin : signed_top
-                assign high = (spread({top_q[1][1], top_q[0][1]}) & single)
-                            | (spread({top_q[1][2], top_q[0][2]}) & double)
-                            | (spread({top_q[1][3], top_q[0][3]}) & triple3)
-                            | (spread({top_q[1][4], top_q[0][4]}) & minus_four)
-                            | (spread({top_q[1][5], top_q[0][5]}) & minus_thrice)
-                            | (spread({top_q[1][6], top_q[0][6]}) & minus_double)
-                            | (spread({top_q[1][7], top_q[0][7]}) & minus_single);
+                assign high = (spread({top_q[1][0], top_q[0][0]}) & single)
+                            | (spread({top_q[1][1], top_q[0][1]}) & double)
+                            | (spread({top_q[1][2], top_q[0][2]}) & triple3)
+                            | (spread({top_q[1][3], top_q[0][3]}) & minus_four)
+                            | (spread({top_q[1][4], top_q[0][4]}) & minus_thrice)
+                            | (spread({top_q[1][5], top_q[0][5]}) & minus_double)
+                            | (spread({top_q[1][6], top_q[0][6]}) & minus_single);
             end
 
             always @(posedge core_clk) begin

@@ -28,9 +28,9 @@ model = ["sim/macros/fakeram7_64x28.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout after the first global placement"
+reason = "the scan chains are stitched in the layout after the first global placement, and the top's own flip-flops are stitched in ahead of the engines' chains"
 
 # Build outputs
 [files]
@@ -60,18 +60,6 @@ scheme = "reset"
 from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
 modes = ["func"]
 reason = "each reset input is released through a two-stage synchronizer on the clock of its domain"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func"]
-reason = "scan data, which every flip-flop ignores while scan_en is 0"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers are bypassed and the tester drives the resets in step with its clocks"
 
 # Outputs that hold one value by the specification
 [[allow]]

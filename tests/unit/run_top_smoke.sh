@@ -23,6 +23,7 @@ sources=(
     "$root/rtl/dpe_noc_stage.v"
     "$root/rtl/cell_clock_buffer.v"
     "$root/rtl/cell_clock_mux.v"
+    "$root/rtl/cell_test_mux.v"
     "$root/rtl/cell_clock_gate.v"
     "$root/rtl/cell_sync2.v"
     "$root/sim/cells/BUFx4_ASAP7_75t_R.v"
