@@ -197,13 +197,16 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off of every level, the engine first
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final-engine
 	$(MAKE) final-top
 	@status=0; \
-	signoff run signoff/dpe_engine.toml -j $(THREADS) || status=1; \
-	signoff run signoff/dpe_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dpe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dpe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k xcheck scan-sim check-targets || status=1; \
 	exit $$status
 
