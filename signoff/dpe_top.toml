@@ -2,6 +2,9 @@
 include = "signoff/dpe_top.limits.toml"
 design = "designs/dpe_top.json"
 
+# The constraint audit of the flat shift mode at SS runs over an hour on one thread
+patience = 3
+
 # Hardened engine, placed six times
 [[macro]]
 name = "dpe_engine"
