@@ -183,11 +183,16 @@ module eng_propagate_filter (
     end
 
     // Stages 5 to 19: quotient bits 15 to 1, one a stage
-    wire [40:0] remainder  [4:19];
+    // The divide does not restore. A negative remainder is kept and takes the
+    // divisor back in the next step, so the sum goes straight into the register
+    // and the add or subtract is picked by the sign bit of a register. The sign
+    // of each new remainder matches the fit of a restoring step, so the
+    // quotient bits are the same.
+    wire [41:0] remainder  [4:19];
     wire [15:0] quotient   [4:19];
     wire [23:0] weight_sum [4:19];
 
-    assign remainder[4]  = numerator_q;
+    assign remainder[4]  = {1'b0, numerator_q};
     assign quotient[4]   = 16'd0;
     assign weight_sum[4] = weight_sum_4_q;
 
@@ -195,27 +200,28 @@ module eng_propagate_filter (
     generate
         for (bit_index = 15; bit_index >= 1; bit_index = bit_index - 1) begin : g_divide
             localparam STAGE = 20 - bit_index;
-            localparam WIDTH = 25 + bit_index;
+            localparam WIDTH = 26 + bit_index;
 
-            // After this step the remainder is below 2W << bit_index
-            reg [WIDTH-1:0]  remainder_q;
+            // After this step the remainder lies within 2W << bit_index of zero
+            reg [WIDTH-1:0]    remainder_q;
             reg [15:bit_index] quotient_q;
-            reg [23:0]       weight_sum_q;
+            reg [23:0]         weight_sum_q;
 
-            wire [41:0] shifted    = {17'd0, weight_sum[STAGE-1], 1'b0} << bit_index;
+            wire        negative = remainder[STAGE-1][41];
+            wire [24:0] upper    = remainder[STAGE-1][bit_index+1 +: 25];
+            wire [24:0] divisor  = {1'b0, weight_sum[STAGE-1]};
+            wire [24:0] sum      = negative ? upper + divisor : upper - divisor;
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [41:0] difference = {1'b0, remainder[STAGE-1]} - shifted;
-            wire [15:0] with_bit   = quotient[STAGE-1] | ({15'd0, fits} << bit_index);
+            wire [15:0] with_bit = quotient[STAGE-1] | ({15'd0, !sum[24]} << bit_index);
             /* verilator lint_on UNUSEDSIGNAL */
-            wire        fits       = !difference[41];
 
             always @(posedge stage_clk[STAGE-1]) begin
-                remainder_q  <= fits ? difference[WIDTH-1:0] : remainder[STAGE-1][WIDTH-1:0];
+                remainder_q  <= {sum, remainder[STAGE-1][bit_index:0]};
                 quotient_q   <= with_bit[15:bit_index];
                 weight_sum_q <= weight_sum[STAGE-1];
             end
 
-            assign remainder[STAGE]  = {{(41-WIDTH){1'b0}}, remainder_q};
+            assign remainder[STAGE]  = {{(42-WIDTH){remainder_q[WIDTH-1]}}, remainder_q};
             assign quotient[STAGE]   = {quotient_q, {bit_index{1'b0}}};
             assign weight_sum[STAGE] = weight_sum_q;
         end
@@ -224,13 +230,15 @@ module eng_propagate_filter (
     // Stage 20: quotient bit 0 and the confidence
     // A zero weight sum divides by zero and gives all ones with confidence 0,
     // which is the empty entry.
-    wire [41:0] last_shifted   = {17'd0, weight_sum[19], 1'b0};
+    wire        last_negative = remainder[19][41];
+    wire [24:0] last_upper    = remainder[19][25:1];
+    wire [24:0] last_divisor  = {1'b0, weight_sum[19]};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [41:0] last_remainder = {1'b0, remainder[19]} - last_shifted;
+    wire [24:0] last_sum      = last_negative ? last_upper + last_divisor : last_upper - last_divisor;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge stage_clk[LATENCY-1]) begin
-        out_depth      <= {quotient[19][15:1], !last_remainder[41]};
+        out_depth      <= {quotient[19][15:1], !last_sum[24]};
         out_confidence <= weight_sum[19][23:8];
     end
 
