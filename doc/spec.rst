@@ -42,7 +42,7 @@ tiles) are computed and sent like the others; the consumer discards them.
 
 The engine is built with ``LANES`` = 1, the value whose synthesized size
 (about 62,000 cells) comes nearest the plan's estimate of 47,000. Its tile
-interval is 11,774 cycles, so a frame pair takes about 0.94 ms. The top is
+interval is 11,775 cycles, so a frame pair takes about 0.94 ms. The top is
 about 54,000 cells at synthesis against the plan's 28,000, most of it the
 distributor's input buffers (six of ten 259-bit beats).
 
@@ -291,12 +291,12 @@ one 16-pixel word for each row every eight cycles.
 
 Each datapath takes pixels ``2w - 1`` and ``2w`` of a row, so a result needs
 only words ``w - 1`` and ``w`` of the three rows around it. Passes 1 and 2
-write each computed word back to its own place, 26 cycles after the read of
-the word that completes it (27 at ``LANES`` = 1, always in a cycle without a
-read). The read in that cycle is two banks further on, so the two never meet
-in one bank. Pass 2 follows pass 1 without a gap, because it reads nothing
-that pass 1 is still writing. Pass 3 waits 26 cycles after the last read of
-pass 2, until its last write has landed.
+write each computed word back to its own place, 27 cycles after the read of
+the word that completes it (28 at ``LANES`` = 1). The read in that cycle is
+three banks further on (six at ``LANES`` = 1), so the two never meet in one
+bank. Pass 2 follows pass 1 without a gap, because it reads nothing that
+pass 1 is still writing. Pass 3 waits 27 cycles after the last read of pass 2,
+until its last write has landed.
 
 Pass 3 writes the empty entry back to each word one cycle after reading it.
 Its reads can stop for the egress, so a fixed lag to the filter result would
@@ -425,13 +425,13 @@ merge run in the other bank set at the same time.
    * - pass 3, 60 rows of 30 words
      - 1,800
    * - luma prefetch, and the wait for pass 2 to land before pass 3
-     - 32
+     - 33
    * - last clear, border clear and done
      - 78
    * - hand-over between sets
      - 2
-   * - total, as measured
-     - 5,944
+   * - total
+     - 5,945
    * - next tile: header, parameters, samples, 512 luma beats
      - about 770 on the shared stream
    * - next tile: 9,216 window pixels at two a cycle, then up to 64 samples
@@ -440,7 +440,7 @@ merge run in the other bank set at the same time.
 At ``LANES`` = 2 the margin to the 6,600-cycle target is about 10%. Bank
 conflicts in the splat take from the packet side, which needs about 5,100
 cycles from the lanes' start to the end of the window in smooth motion. At
-``LANES`` = 1 every line doubles but the luma load, and the interval is 11,774
+``LANES`` = 1 every line doubles but the luma load, and the interval is 11,775
 cycles against the 13,200 that the architects accept.
 
 Clocks, resets and modes

@@ -31,9 +31,9 @@ module eng_propagate #(
 
     localparam [63:0] EMPTY_WORD = 64'h0000ffff_0000ffff;
 
-    // The last pass 2 write lands 25 cycles after its read, so pass 3 waits
+    // The last pass 2 write lands 26 cycles after its read, so pass 3 waits
     // this long, because its reads may stall and then meet a late write.
-    localparam [4:0] SETTLE_CYCLES = 5'd25;
+    localparam [4:0] SETTLE_CYCLES = 5'd26;
 
     localparam [6:0] LAST_CLEAR = 7'd75;
 

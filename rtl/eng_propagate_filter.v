@@ -16,7 +16,7 @@ module eng_propagate_filter (
     output reg  [15:0]  out_confidence
 );
 
-    localparam LATENCY = 20;
+    localparam LATENCY = 21;
 
     // Gate each stage on the valid bit in front of it
     reg  [LATENCY-1:1] valid_q;
@@ -93,11 +93,10 @@ module eng_propagate_filter (
     end
 
     // Stage 3: products with 2d + 1, so that their sum is 2N + W
-    // Each product is left as a sum and a carry row from a 3:2 compressor
-    // tree, to keep the carry chain out of this stage. Every row stays below
-    // the product, so 39 bits hold it.
-    reg  [38:0] product_sum_q   [0:8];
-    reg  [38:0] product_carry_q [0:8];
+    // Each product is taken in two halves of 2d + 1, the low nine bits and the
+    // high eight, so that no carry runs the full product in this stage.
+    reg  [30:0] product_low_q  [0:8];
+    reg  [29:0] product_high_q [0:8];
     reg  [23:0] weight_sum_3_q;
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -106,53 +105,16 @@ module eng_propagate_filter (
                         + weight_q[132 +: 22] + weight_q[154 +: 22] + weight_q[176 +: 22];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Rows left after each level of compression, from 17 partial products
-    function integer rows_left;
-        input integer level;
-        integer count;
-        integer step;
-        begin
-            count = 17;
-            for (step = 0; step < level; step = step + 1) begin
-                count = 2 * (count / 3) + count % 3;
-            end
-            rows_left = count;
-        end
-    endfunction
-
-    genvar level;
-    genvar group;
     generate
         for (tap = 0; tap < 9; tap = tap + 1) begin : g_product
             wire [16:0] odd_depth = {depth_2_q[16*tap +: 16], 1'b1};
             wire [21:0] weight    = weight_q[22*tap +: 22];
-            wire [38:0] row [0:6][0:16] /*verilator split_var*/;
-
-            for (group = 0; group < 17; group = group + 1) begin : g_partial
-                assign row[0][group] = odd_depth[group] ? ({17'd0, weight} << group) : 39'd0;
-            end
-
-            for (level = 0; level < 6; level = level + 1) begin : g_level
-                localparam COUNT  = rows_left(level);
-                localparam GROUPS = COUNT / 3;
-
-                for (group = 0; group < GROUPS; group = group + 1) begin : g_compress
-                    wire [38:0] a = row[level][3*group];
-                    wire [38:0] b = row[level][3*group+1];
-                    wire [38:0] c = row[level][3*group+2];
-
-                    assign row[level+1][2*group]   = a ^ b ^ c;
-                    assign row[level+1][2*group+1] = {(a[37:0] & b[37:0]) | (a[37:0] & c[37:0]) | (b[37:0] & c[37:0]), 1'b0};
-                end
-
-                for (group = 3 * GROUPS; group < COUNT; group = group + 1) begin : g_pass
-                    assign row[level+1][group - GROUPS] = row[level][group];
-                end
-            end
+            wire [30:0] low       = odd_depth[8:0] * weight;
+            wire [29:0] high      = odd_depth[16:9] * weight;
 
             always @(posedge stage_clk[2]) begin
-                product_sum_q[tap]   <= row[6][0];
-                product_carry_q[tap] <= row[6][1];
+                product_low_q[tap]  <= low;
+                product_high_q[tap] <= high;
             end
         end
     endgenerate
@@ -162,44 +124,62 @@ module eng_propagate_filter (
         weight_sum_3_q <= tap_sum[23:0];
     end
 
-    // Stage 4: numerator 2N + W
-    reg  [40:0] numerator_q;
-    reg  [23:0] weight_sum_4_q;
-    reg  [42:0] numerator;
+    // Stage 4: products summed in pairs of taps, the last tap alone
+    reg [39:0] pair_sum_q [0:4];
+    reg [23:0] weight_sum_4_q;
 
-    integer term;
+    genvar pair;
+    generate
+        for (pair = 0; pair < 5; pair = pair + 1) begin : g_pair
+            localparam FIRST = 2 * pair;
+            localparam LAST  = (pair == 4) ? 8 : 2 * pair + 1;
 
-    always @(*) begin
-        numerator = 43'd0;
-        for (term = 0; term < 9; term = term + 1) begin
-            numerator = numerator + {4'd0, product_sum_q[term]} + {4'd0, product_carry_q[term]};
+            wire [39:0] first_product = {9'd0, product_low_q[FIRST]} + {1'b0, product_high_q[FIRST], 9'd0};
+            wire [39:0] last_product  = {9'd0, product_low_q[LAST]} + {1'b0, product_high_q[LAST], 9'd0};
+            wire [39:0] sum           = (LAST == FIRST) ? first_product : first_product + last_product;
+
+            always @(posedge stage_clk[3]) begin
+                pair_sum_q[pair] <= sum;
+            end
         end
-    end
+    endgenerate
 
-    // The numerator is below 2W * 65536, so 41 bits hold it
     always @(posedge stage_clk[3]) begin
-        numerator_q    <= numerator[40:0];
         weight_sum_4_q <= weight_sum_3_q;
     end
 
-    // Stages 5 to 19: quotient bits 15 to 1, one a stage
+    // Stage 5: numerator 2N + W
+    reg  [40:0] numerator_q;
+    reg  [23:0] weight_sum_5_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [42:0] numerator = {3'd0, pair_sum_q[0]} + {3'd0, pair_sum_q[1]} + {3'd0, pair_sum_q[2]}
+                          + {3'd0, pair_sum_q[3]} + {3'd0, pair_sum_q[4]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The numerator is below 2W * 65536, so 41 bits hold it
+    always @(posedge stage_clk[4]) begin
+        numerator_q    <= numerator[40:0];
+        weight_sum_5_q <= weight_sum_4_q;
+    end
+
+    // Stages 6 to 20: quotient bits 15 to 1, one a stage
     // The divide does not restore. A negative remainder is kept and takes the
     // divisor back in the next step, so the sum goes straight into the register
     // and the add or subtract is picked by the sign bit of a register. The sign
     // of each new remainder matches the fit of a restoring step, so the
     // quotient bits are the same.
-    wire [41:0] remainder  [4:19];
-    wire [15:0] quotient   [4:19];
-    wire [23:0] weight_sum [4:19];
+    wire [41:0] remainder  [5:20];
+    wire [15:0] quotient   [5:20];
+    wire [23:0] weight_sum [5:20];
 
-    assign remainder[4]  = {1'b0, numerator_q};
-    assign quotient[4]   = 16'd0;
-    assign weight_sum[4] = weight_sum_4_q;
+    assign remainder[5]  = {1'b0, numerator_q};
+    assign quotient[5]   = 16'd0;
+    assign weight_sum[5] = weight_sum_5_q;
 
     genvar bit_index;
     generate
         for (bit_index = 15; bit_index >= 1; bit_index = bit_index - 1) begin : g_divide
-            localparam STAGE = 20 - bit_index;
+            localparam STAGE = LATENCY - bit_index;
             localparam WIDTH = 26 + bit_index;
 
             // After this step the remainder lies within 2W << bit_index of zero
@@ -227,19 +207,19 @@ module eng_propagate_filter (
         end
     endgenerate
 
-    // Stage 20: quotient bit 0 and the confidence
+    // Stage 21: quotient bit 0 and the confidence
     // A zero weight sum divides by zero and gives all ones with confidence 0,
     // which is the empty entry.
-    wire        last_negative = remainder[19][41];
-    wire [24:0] last_upper    = remainder[19][25:1];
-    wire [24:0] last_divisor  = {1'b0, weight_sum[19]};
+    wire        last_negative = remainder[20][41];
+    wire [24:0] last_upper    = remainder[20][25:1];
+    wire [24:0] last_divisor  = {1'b0, weight_sum[20]};
     /* verilator lint_off UNUSEDSIGNAL */
     wire [24:0] last_sum      = last_negative ? last_upper + last_divisor : last_upper - last_divisor;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge stage_clk[LATENCY-1]) begin
-        out_depth      <= {quotient[19][15:1], !last_sum[24]};
-        out_confidence <= weight_sum[19][23:8];
+        out_depth      <= {quotient[20][15:1], !last_sum[24]};
+        out_confidence <= weight_sum[20][23:8];
     end
 
 endmodule

@@ -11,7 +11,7 @@ module dpe_engine_tb;
 
     // Engine as built. The bench can't read LANES, so keep these equal to the RTL default and its tile interval.
     localparam int LANES = 1;
-    localparam int TILE_CYCLES = 11774;
+    localparam int TILE_CYCLES = 11775;
 
     // Clock and reset
     real period_ns;

@@ -13,7 +13,7 @@ module dpe_top_tb;
 
     // Engine as built. The bench can't read LANES, so keep these equal to the RTL default and its tile interval.
     localparam int LANES = 1;
-    localparam int TILE_CYCLES = 11774;
+    localparam int TILE_CYCLES = 11775;
 
     localparam bit [11:0] ID = 12'h000;
     localparam bit [11:0] COMMIT = 12'h004;
