@@ -270,12 +270,24 @@ module eng_splat #(
     wire       queue_pop   = head_free & (queue_count != 6'd0);
     wire       bypass      = head_free & (queue_count == 6'd0) & in_push;
     wire       queue_push  = in_push & ~bypass;
-    wire [5:0] queue_count_next = queue_count + {5'd0, queue_push} - {5'd0, queue_pop};
     wire       head_valid_next  = head_free ? (queue_pop | bypass) : 1'b1;
+
+    // Count both outcomes of the head before it is known
+    // A freed head takes one group from the queue, or the arriving group when
+    // the queue is empty, so the count and the room follow from the queue
+    // count and the push alone, and the late head_pop only picks the result.
+    wire [5:0] count_held       = queue_count + {5'd0, in_push};
+    wire [5:0] count_freed      = (queue_count == 6'd0) ? 6'd0 : queue_count - 6'd1 + {5'd0, in_push};
+    wire       room_held        = (queue_count + {5'd0, in_push}) <= QUEUE_SPACE - ROOM_GROUPS - 1;
+    wire       room_freed       = (queue_count + {5'd0, in_push}) <= QUEUE_SPACE - ROOM_GROUPS;
+    wire [5:0] queue_count_next = head_free ? count_freed : count_held;
     wire [5:0] queue_total_next = queue_count_next + {5'd0, head_valid_next};
 
+    // Write every group that arrives, bypassed ones too, to keep the late
+    // head_pop off the write enables. A bypass comes only with the queue
+    // empty, so its copy lands in a free entry that the next push overwrites.
     always @(posedge clk) begin
-        if (queue_push) begin
+        if (in_push) begin
             queue_store[queue_write_ptr] <= in_group;
         end
     end
@@ -304,7 +316,7 @@ module eng_splat #(
             end else begin
                 head_pending <= head_pending_next;
             end
-            room <= (queue_total_next <= QUEUE_SPACE - ROOM_GROUPS);
+            room <= head_free ? room_freed : room_held;
         end
     end
 
