@@ -32,3 +32,8 @@ ci-1600c29,dpe_engine,placement,-22,,1,,,,,,,,engine-placement-timing.rst
 ci-1600c29,dpe_top,placement,-29,,9,,,,,,,,top-placement-closing.rst
 ci-1600c29,dpe_engine,gds,-41,,3,0,0,,,,,,engine-route.rst
 ci-1600c29,dpe_top,gds,-97,,-13,0,0,,,,,,top-route-timing.rst
+synth-7,dpe_engine,synthesis,-86,,,,,9528,14293,63879,14527,0.102,engine-rtl-timing.rst
+synth-8,dpe_engine,synthesis,-65,,,,,9316,14293,62506,14176,0.167,engine-rtl-timing.rst
+synth-9,dpe_engine,synthesis,-39,,,,,9576,14293,64356,14599,0.143,engine-rtl-timing.rst
+synth-10,dpe_engine,synthesis,3,,,,,9581,14293,64457,14599,0.128,engine-rtl-timing.rst
+place-11,dpe_engine,placement,29,0,4,,,,,81449,14599,,engine-rtl-timing.rst
