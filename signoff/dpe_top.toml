@@ -28,9 +28,9 @@ model = ["sim/macros/fakeram7_64x28.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched in the layout after the first global placement, and the top's own flip-flops are stitched in ahead of the engines' chains"
+reason = "the scan chains are stitched in the layout after the first global placement, and the top's own flip-flops follow the last engine of each chain, so only the scan ports change"
 
 # Build outputs
 [files]

@@ -121,41 +121,54 @@ if {[llength $noc_flops] > 0} {
     incr index
   }
 }
-if {[llength $blocks_with_chains] > 0} {
-  set block_band [[[lindex $blocks_with_chains 0] getMaster] getHeight]
-  set block_order [serpentine $blocks_with_chains $block_band]
-}
 
-# Walk the hardened blocks as a ring
-# The serpentine order of the blocks closes into a ring. Each chain enters it at the block nearest
-# its last flop, and goes round in the direction that ends nearer the scan output port.
+# Follow the engines' own chain
+# The RTL runs chains 0 to 7 from scan_in through every engine in order to
+# scan_out. The stitch keeps that path up to the last engine, so each engine
+# scan_in pin keeps its RTL driver, and adds the top's own flops after it.
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-proc block_walk {ring chain from to} {
-  set count [llength $ring]
-  set start 0
-  set best ""
-  for {set i 0} {$i < $count} {incr i} {
-    set pin [[lindex $ring $i] findITerm "scan_in\[$chain\]"]
-    set length [distance $from [box_center [$pin getBBox]]]
-    if {$best eq "" || $length < $best} {
-      set best $length
-      set start $i
+proc next_block {net chain} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+        return $inst
+      }
+      if {[string match BUF* [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
     }
   }
-  set forward {}
-  set backward {}
-  for {set i 0} {$i < $count} {incr i} {
-    lappend forward [lindex $ring [expr {($start + $i) % $count}]]
-    lappend backward [lindex $ring [expr {($start - $i + $count) % $count}]]
+  return NULL
+}
+proc engine_path {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set hard_block [next_block $net $chain]
+    if {$hard_block eq "NULL" || $hard_block in $path} {
+      break
+    }
+    lappend path $hard_block
+    set net [[$hard_block findITerm "scan_out\[$chain\]"] getNet]
   }
-  set forward_end [distance $to [box_center [[[lindex $forward end] findITerm "scan_out\[$chain\]"] getBBox]]]
-  set backward_end [distance $to [box_center [[[lindex $backward end] findITerm "scan_out\[$chain\]"] getBBox]]]
-  return [expr {$forward_end <= $backward_end ? $forward : $backward}]
+  return $path
 }
 
 # Drop a net that nothing uses any more
@@ -217,8 +230,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
   set hard_blocks {}
   if {$chain < $core_chain_count && [llength $blocks_with_chains] > 0} {
-    set from [expr {[llength $flops] > 0 ? [center_of [lindex $flops end]] : [box_center [[$block findBTerm "scan_in\[$chain\]"] getBBox]]}]
-    set hard_blocks [block_walk $block_order $chain $from [box_center [$output_port getBBox]]]
+    set hard_blocks [engine_path $chain]
+    if {[llength $hard_blocks] != [llength $blocks_with_chains]} {
+      error "Scan stitch: chain $chain passes [llength $hard_blocks] of [llength $blocks_with_chains] engines"
+    }
   }
 
   # Free the scan output port
@@ -245,9 +260,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     drop_if_empty $old_net
   }
 
-  # Walk the flops
+  # Start after the last engine
   set previous $input_net
+  if {[llength $hard_blocks] > 0} {
+    set tail [[lindex $hard_blocks end] findITerm "scan_out\[$chain\]"]
+    set previous [$tail getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${chain}_[[lindex $hard_blocks end] getName]"]
+      $tail connect $previous
+    }
+    set entry [box_center [$tail getBBox]]
+  }
   set position 0
+  foreach hard_block $hard_blocks {
+    puts $order_file "$chain\t$position\tblock\t[$hard_block getName]\t$clock"
+    incr position
+  }
+
+  # Walk the flops toward scan_out
+  if {[llength $hard_blocks] > 0 && [llength $flops] > 1} {
+    set exit [box_center [$output_port getBBox]]
+    set forward [expr {[distance $entry [center_of [lindex $flops 0]]] + [distance $exit [center_of [lindex $flops end]]]}]
+    set backward [expr {[distance $entry [center_of [lindex $flops end]]] + [distance $exit [center_of [lindex $flops 0]]]}]
+    if {$backward < $forward} {
+      set flops [lreverse $flops]
+    }
+  }
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
@@ -259,38 +297,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # Walk the hardened blocks
-  foreach hard_block $hard_blocks {
-    set scan_input [$hard_block findITerm "scan_in\[$chain\]"]
-    set scan_output [$hard_block findITerm "scan_out\[$chain\]"]
-    set old_input [$scan_input getNet]
-    set old_output [$scan_output getNet]
-    $scan_input disconnect
-    $scan_output disconnect
-    drop_if_empty $old_input
-    drop_if_empty $old_output
-    $scan_input connect $previous
-    set previous [odb::dbNet_create $block "scan_chain_${chain}_[$hard_block getName]"]
-    $scan_output connect $previous
-    puts $order_file "$chain\t$position\tblock\t[$hard_block getName]\t$clock"
-    incr position
-  }
-
   # Drive the scan output port
-  if {[llength $hard_blocks] > 0} {
-    set last_output [lindex $hard_blocks end]
-    set scan_output [$last_output findITerm "scan_out\[$chain\]"]
-    set chain_net [$scan_output getNet]
-    $scan_output disconnect
-    drop_if_empty $chain_net
-    $scan_output connect $output_net
-  } elseif {[llength $flops] > 0} {
+  if {[llength $flops] > 0} {
     set driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$driver findITerm A] connect $previous
     [$driver findITerm Y] connect $output_net
     lassign [center_of [lindex $flops end]] x y
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
+  } elseif {[llength $hard_blocks] > 0} {
+    $tail disconnect
+    drop_if_empty $previous
+    $tail connect $output_net
   }
   puts "Scan stitch: chain $chain has $position elements on $clock"
 }

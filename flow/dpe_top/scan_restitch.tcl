@@ -144,14 +144,16 @@ foreach chain [lsort -integer [dict keys $clocks]] {
   set flops [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 
   # Find the chain's two ends
+  # The flops follow the last engine of the chain, so the engines keep the
+  # order and drivers that the RTL gives their scan inputs.
   set first_flop [$block findInst [lindex $names 0]]
   set input_net [[$first_flop findITerm SI] getNet]
+  set exit_term [[$block findInst scan_out_buffer_$chain] findITerm A]
   if {[llength $blocks]} {
-    set exit_term [[$block findInst [lindex $blocks 0]] findITerm "scan_in\[$chain\]"]
+    set entry [term_center [[$block findInst [lindex $blocks end]] findITerm "scan_out\[$chain\]"]]
   } else {
-    set exit_term [[$block findInst scan_out_buffer_$chain] findITerm A]
+    set entry [term_center [$block findBTerm "scan_in\[$chain\]"]]
   }
-  set entry [term_center [$block findBTerm "scan_in\[$chain\]"]]
   set exit [term_center $exit_term]
   set forward [expr {[distance $entry [inst_center [lindex $flops 0]]] + [distance $exit [inst_center [lindex $flops end]]]}]
   set backward [expr {[distance $entry [inst_center [lindex $flops end]]] + [distance $exit [inst_center [lindex $flops 0]]]}]
@@ -160,8 +162,12 @@ foreach chain [lsort -integer [dict keys $clocks]] {
   }
 
   # Connect the flops in the new order
-  set previous $input_net
   set position 0
+  foreach name $blocks {
+    puts $chain_file "$chain\t$position\tblock\t$name\t$clock"
+    incr position
+  }
+  set previous $input_net
   foreach flop $flops {
     set scan_input [$flop findITerm SI]
     if {[$scan_input getNet] ne $previous} {
@@ -175,10 +181,6 @@ foreach chain [lsort -integer [dict keys $clocks]] {
   }
   $exit_term disconnect
   $exit_term connect $previous
-  foreach name $blocks {
-    puts $chain_file "$chain\t$position\tblock\t$name\t$clock"
-    incr position
-  }
 }
 close $chain_file
 puts "Scan restitch: $moved scan inputs moved"
