@@ -267,7 +267,7 @@ check-targets-top:
 	LAYOUT=$(call last_layout,dpe_top) ENGINE_LAYOUT=$(call last_layout,dpe_engine) EXTRA_LEFS=$(ENGINE_LEF) \
 		$(target_settings) openroad -exit -no_splash scripts/check_targets.tcl
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the last netlist of each level
 # At the top the engines are shift registers of their own chain lengths.
 # SCAN_ARGS=--drop-flop checks against a chain file with one flop missing.
 .PHONY: scan-sim scan-sim-engine scan-sim-top

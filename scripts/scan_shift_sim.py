@@ -29,7 +29,7 @@ def main():
     options = parser.parse_args()
 
     level = options.level
-    netlist_path = options.netlist or os.path.join(ROOT, "build", level, "placed.v")
+    netlist_path = options.netlist or last_netlist(level)
     stage = os.path.basename(netlist_path)
     chain_path = options.chains or find_chain_file(level, stage)
     work = os.path.join(ROOT, "build", level, "scan_sim")
@@ -143,6 +143,15 @@ def main():
         failed += len(missing)
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
+
+
+# Routed netlist if there is one, else the placed one
+def last_netlist(level):
+    for stage in ("final.v", "placed.v"):
+        path = os.path.join(ROOT, "build", level, stage)
+        if os.path.exists(path):
+            return path
+    sys.exit(f"no final.v or placed.v under build/{level}: build {level} first")
 
 
 # Chain file of the flow that wrote the netlist
