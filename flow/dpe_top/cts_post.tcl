@@ -48,6 +48,47 @@ foreach scene {slow fast} {
   }
 }
 
+# Tie each constant output at its port
+# Synthesis gives all four AXI response outputs one tie cell, whose wire to
+# the ports alone broke the slew limit. Each port gets a tie cell of its own
+# next to its pin, and the old one goes once it drives nothing.
+set core [$block getCoreArea]
+set tie_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set tie NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie $iterm
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+  set cell [odb::dbInst_create $block [[$tie getInst] getMaster] "constant_output_tie_$tie_index"]
+  set port_net [odb::dbNet_create $block "constant_output_$tie_index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$cell findITerm [[$tie getMTerm] getName]] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set old_tie [$tie getInst]
+    $tie disconnect
+    odb::dbInst_destroy $old_tie
+    odb::dbNet_destroy $net
+  }
+  puts "Constant output [$bterm getName]: tie cell [$cell getName] at the port"
+  incr tie_index
+}
+global_connect
+
 # Follow the tree with the scan chains
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
