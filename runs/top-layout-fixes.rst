@@ -59,23 +59,25 @@ Results
      - 40 undriven rebuffer inputs
      - passes
    * - electrical
-     - 7 pins over the slew limit at SS
-     - see below
+     - 7 pins over the slew limit at SS, worst ``s_axil_bresp[0]`` 219 ps
+     - 10 pins over at SS, worst ``load_slew26269/A`` 204 ps and
+       ``s_axis_dest_ready[5]`` 203 ps; no constant output among them
    * - routed setup and hold slack (``make routed-top``)
      - setup -79 ps after the repair at the tree
      - setup -17.8 ps, hold 14.0 ps, no router violations
 
 The results above come from ``signoff run signoff/dpe_top.toml --only
 equiv,rtl,structure,electrical -j 2`` (report in ``build/so_top_check``),
-``make routed-top`` and ``make scan-sim-top THREADS=1``. The order check of
-the scan shift passes on all ten chains of the routed netlist (14,138 flops
+``make routed-top`` and ``make scan-sim-top THREADS=1``, which ends with
+``20 passed, 0 failed``. The scan shift passes on all ten chains of the routed netlist (14,138 flops
 on chains 0 to 6, 14,139 on chain 7, 784 on chains 8 and 9, engines
 included).
 
 Not checked
 -----------
 
-The electrical and rtl results, the shift itself, ``make check-targets-top``
-and the shift check on a dropped flop (``SCAN_ARGS=--drop-flop``) had not
-finished within the time of this run. Slack, clocks and the rest of
+The slew misses left at ``s_axis_dest_ready[5]``, the clock buffer input
+and the repair's own ``load_slew`` buffers were not traced. The rtl check
+still fails. ``make check-targets-top`` and the shift check on a dropped flop
+(``SCAN_ARGS=--drop-flop``) were not run. Slack, clocks and the rest of
 sign-off were not run on this layout.
