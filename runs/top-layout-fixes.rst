@@ -58,6 +58,9 @@ Results
    * - structure
      - 40 undriven rebuffer inputs
      - passes
+   * - rtl
+     - fails (47 registers of the setup multiplier)
+     - passes
    * - electrical
      - 7 pins over the slew limit at SS, worst ``s_axil_bresp[0]`` 219 ps
      - 10 pins over at SS, worst ``load_slew26269/A`` 204 ps and
@@ -77,7 +80,6 @@ Not checked
 -----------
 
 The slew misses left at ``s_axis_dest_ready[5]``, the clock buffer input
-and the repair's own ``load_slew`` buffers were not traced. The rtl check
-still fails. ``make check-targets-top`` and the shift check on a dropped flop
+and the repair's own ``load_slew`` buffers were not traced. ``make check-targets-top`` and the shift check on a dropped flop
 (``SCAN_ARGS=--drop-flop``) were not run. Slack, clocks and the rest of
 sign-off were not run on this layout.
