@@ -1,5 +1,5 @@
 # Muhabura-DPE top level
-include = "signoff/dpe_top.limits.toml"
+include = ["signoff/dpe_top.limits.toml", "signoff/dpe_top.bumps.toml"]
 design = "designs/dpe_top.json"
 
 # Hardened engine, placed six times
