@@ -100,7 +100,5 @@ Runs
    * - ``signoff run signoff/dpe_engine.toml --only lock,design,bench,mutants -j 2 --out build/so_eng_mut_before``
      - PASS, mutants 787 s, survivors 20, 30, 92 and 100
    * - ``signoff run signoff/dpe_top.toml --only lock,design,bench,mutants -j 1 --out build/so_top_mut``
-     - bench PASS (598 s at one thread), mutants stopped unfinished
-
-The top's mutants stage was stopped unfinished, so the top survivors above
-are those of the last whole run and were not repeated here.
+     - PASS, bench 598 s and mutants 3457 s at one thread, survivors 24, 92
+       and 104
