@@ -307,7 +307,22 @@ module dpe_distributor (
             wire                 head_header = head[256];
             wire                 head_last   = head[257];
 
-            assign header_wanted[e]        = head_valid & head_header & settled_q & allowed_q[e];
+            // Header ready for the pick, registered
+            // Register the flag so that the pick does not wait on the head
+            // select of the buffer. A header stays at the head and settled
+            // until it is picked, so the flag is only a cycle late, and it
+            // falls while the unit waits for setup, long before it is idle.
+            reg wanted_q;
+
+            always @(posedge core_clk) begin
+                if (!core_rst_n) begin
+                    wanted_q <= 1'b0;
+                end else begin
+                    wanted_q <= head_valid & head_header & settled_q & allowed_q[e];
+                end
+            end
+
+            assign header_wanted[e]        = wanted_q;
             assign head_fields[18*e +: 18] = head[17:0];
 
             // Conversion state
