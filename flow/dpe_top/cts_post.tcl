@@ -53,3 +53,19 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Repair against the built tree
 source [file join [file dirname [info script]] .. common cts_repair.tcl]
+
+# Pad hold from the divided clock into core_clk
+# With both corners loaded, axil_clk keeps the slow corner's latency up to its
+# divider at the fast corner too, so every path that axil_clk launches into
+# core_clk reads about 40 ps better than sign-off's fast corner, one corner a
+# session, reads it. Repair those paths once more against 50 ps of extra hold
+# uncertainty, set here only and not in the SDC.
+set_clock_uncertainty -hold 55 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_clock_uncertainty -hold 5 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
