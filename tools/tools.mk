@@ -14,6 +14,11 @@ comma := ,
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 zero_map = $(subst @,$(space),$(subst $(space),$(comma)$(space),$(foreach item,$(1),$(item):@0)))
 
+# Static timing of the flat top
+# laypnr takes OpenROAD's timing commands and times the flat top with the six
+# engines in about a minute and a half, where openroad takes several minutes.
+TIMING_EXE  := $(LAYOUT_EXE)
+
 # Synthesis
 # $(1) top, $(2) file list, $(3) SDC, $(4) netlist, $(5) report folder,
 # $(6) black box module, $(7) its Liberty
