@@ -207,7 +207,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/dpe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k xcheck scan-sim check-targets || status=1; \
+	$(MAKE) -k xcheck scan-sim check-targets flat-timing || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -266,6 +266,21 @@ check-targets-engine:
 check-targets-top:
 	LAYOUT=$(call last_layout,dpe_top) ENGINE_LAYOUT=$(call last_layout,dpe_engine) EXTRA_LEFS=$(ENGINE_LEF) \
 		$(target_settings) openroad -exit -no_splash scripts/check_targets.tcl
+
+# Flat timing of the routed top with the six engines and their parasitics
+# Each mode runs at SS and FF, and the clock trees are measured in func mode.
+# Negative slack fails unless signoff/pending lists the top's slack.
+# FLAT_CORRUPT=spef leaves the last engine's parasitics out to show a failure.
+.PHONY: flat-timing
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+FLAT_CORRUPT ?=
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(ENGINE)/final.v $(TOP)/final.v
+	@mkdir -p $(TOP)/flat
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) OUT_DIR=$(TOP)/flat/$* FLAT_CORRUPT=$(FLAT_CORRUPT) \
+		$(TIMING_EXE) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(TOP)/flat/$*.log
 
 # Scan shift through every chain of the placed netlists
 # At the top the engines are shift registers of their own chain lengths.

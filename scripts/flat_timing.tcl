@@ -1,0 +1,311 @@
+# Flat timing of the top
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out_dir $::env(OUT_DIR)
+set corrupt [expr {[info exists ::env(FLAT_CORRUPT)] ? $::env(FLAT_CORRUPT) : ""}]
+set engine_dir build/dpe_engine
+set top_dir build/dpe_top
+set engine_count 6
+file mkdir $out_dir
+puts "flat timing: $mode at $corner into $out_dir"
+
+# Collect the figures
+# Each figure is one summary line. A failed figure fails the run at the end.
+set summary {}
+set failures {}
+proc figure {name value bound ok} {
+  global summary failures
+  set state [expr {$ok ? "ok" : "FAIL"}]
+  set line [format "%-28s %10s  %-4s  %s" $name $value $state $bound]
+  lappend summary $line
+  puts $line
+  if {!$ok} {
+    lappend failures $name
+  }
+}
+proc stop {message} {
+  puts "ERROR flat timing: $message"
+  exit 1
+}
+proc need_file {path} {
+  if {![file readable $path]} {
+    stop "missing $path"
+  }
+  return $path
+}
+
+# Read the kit and macro Liberty of the corner
+# The files are the ones that the flow lists for RVT, LVT and SLVT.
+set corner_tag [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach name [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner_tag}_nldm_211120.lib.gz SEQ_${vt}_${corner_tag}_nldm_220123.lib \
+                  SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz] {
+    read_liberty [need_file $lib_dir/asap7sc7p5t_$name]
+  }
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_64x28} {
+  read_liberty [need_file $lib_dir/$macro.lib]
+}
+
+# Read both netlists as one design
+# The engine is a module of the top here, not the abstract view.
+read_verilog [need_file $engine_dir/final.v]
+read_verilog [need_file $top_dir/final.v]
+if {![link_design dpe_top]} {
+  stop "dpe_top did not link"
+}
+set engine_cells [get_cells -quiet u_engine*]
+if {[llength $engine_cells] != $engine_count} {
+  stop "[llength $engine_cells] engine instances"
+}
+foreach cell $engine_cells {
+  if {[get_property $cell is_hierarchical] != 1} {
+    stop "[get_full_name $cell] is a leaf, not the engine module"
+  }
+}
+
+# Read the parasitics
+# FLAT_CORRUPT=spef leaves out the last engine, so the annotation check below must fail.
+read_spef [need_file $top_dir/final_flow/results/asap7/dpe_top/base/6_final.spef]
+set engine_spef [need_file $engine_dir/final_flow/results/asap7/dpe_engine/base/6_final.spef]
+for {set index 0} {$index < $engine_count} {incr index} {
+  if {$corrupt eq "spef" && $index == $engine_count - 1} {
+    puts "corrupt: no parasitics for u_engine$index"
+    continue
+  }
+  read_spef -path u_engine$index $engine_spef
+}
+
+# Read the mode
+set ::clock_tree_built 1
+read_sdc [need_file constraints/dpe_top.$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# Check the annotation
+# A driver whose net reaches no other pin or port has nothing to annotate. The
+# repair leaves some of these behind, so they are listed but not counted.
+set annotation_bound 10
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  stop "no parasitic annotation report"
+}
+set unannotated 0
+set unloaded 0
+set handle [open $out_dir/unannotated.txt w]
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match Found* $name]} {
+    puts $name
+    continue
+  }
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set others 0
+  if {$net ne ""} {
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  }
+  if {$others > 0 || $net eq ""} {
+    incr unannotated
+    puts $handle "loaded $name"
+  } else {
+    incr unloaded
+    puts $handle "unloaded $name"
+  }
+}
+close $handle
+puts "$listed unannotated drivers, $unloaded of them with no load"
+figure unannotated_drivers $unannotated "at most $annotation_bound with a load" [expr {$unannotated <= $annotation_bound}]
+
+# Report the worst paths
+# Setup is judged at SS and hold at FF, unless signoff/pending lists the top's slack.
+set pending [expr {![catch {exec grep -q {^dpe_top:slack} signoff/pending}]}]
+set path_kind [dict get {slow max fast min} $corner]
+set check_name [dict get {max setup min hold} $path_kind]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_kind]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $path_kind]]
+set other_kind [dict get {max min min max} $path_kind]
+set other_name [dict get {max setup min hold} $other_kind]
+set other [sta::time_sta_ui [sta::worst_slack_cmd $other_kind]]
+set slack_bound [expr {$pending ? "reported, dpe_top:slack pending" : "at least 0"}]
+figure ${check_name}_slack_ps [format %.1f $worst] $slack_bound [expr {$pending || $worst >= 0}]
+figure ${check_name}_tns_ps [format %.1f $tns] reported 1
+figure ${other_name}_slack_ps [format %.1f $other] "reported, judged at the other corner" 1
+sta::with_output_to_variable paths {
+  report_checks -path_delay $path_kind -group_path_count 5 -fields {slew cap fanout} -digits 1
+}
+set handle [open $out_dir/paths.txt w]
+puts $handle $paths
+close $handle
+foreach line [split $paths \n] {
+  if {[regexp {^Startpoint|^Endpoint|slack \(} $line]} {
+    puts $line
+  }
+}
+
+# Clock tree figures
+# These are taken in functional mode, where the divider and the synchronized
+# clocks are in use. Each insertion is the late rising arrival at a clock pin.
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fake* [get_property $cell ref_name]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+set tree_bound 30.0
+
+if {$mode eq "func"} {
+  # Group the core_clk registers by engine
+  set groups {}
+  foreach pin [register_pins core_clk] {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set group [expr {[regexp {^(u_engine\d+)/} $name -> engine] ? $engine : "top"}]
+    dict lappend groups $group $time
+  }
+  if {[dict size $groups] != $engine_count + 1} {
+    stop "core_clk reaches registers of [dict size $groups] groups"
+  }
+
+  # Balance of core_clk across the engines
+  set means {}
+  set all_times {}
+  dict for {group times} $groups {
+    lappend means [mean $times]
+    lappend all_times {*}$times
+    figure core_clk_insertion_$group [format %.1f [mean $times]] "reported, mean of [llength $times] registers" 1
+  }
+  figure core_clk_insertion_max_ps [format %.1f [tcl::mathfunc::max {*}$all_times]] reported 1
+  figure core_clk_skew_ps [format %.1f [spread $all_times]] "reported, every register of the block" 1
+  figure core_clk_balance_ps [format %.1f [spread $means]] "at most $tree_bound, between group means" \
+    [expr {[spread $means] <= $tree_bound}]
+
+  # SRAM lead inside each engine
+  # The lead is the mean arrival at the registers that drive an SRAM input, less
+  # the mean arrival at the SRAM clock pins of the same engine.
+  set lead_low 20.0
+  set lead_high 40.0
+  foreach cell $engine_cells {
+    set engine [get_full_name $cell]
+    set macros [get_cells -quiet -filter "ref_name =~ fake*" $engine/*]
+    set clock_times {}
+    set data_pins {}
+    foreach macro $macros {
+      foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+        if {[string match *clk [get_property $pin lib_pin_name]]} {
+          set time [arrival $pin]
+          if {$time ne ""} {
+            lappend clock_times $time
+          }
+        } else {
+          lappend data_pins $pin
+        }
+      }
+    }
+    set driver_times {}
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+      set start_cell [get_cells -of_objects $start]
+      if {![string match $engine/* [get_full_name $start_cell]] || [string match fake* [get_property $start_cell ref_name]]} {
+        continue
+      }
+      foreach clock_pin [get_pins -quiet -of_objects $start_cell -filter "is_register_clock==1"] {
+        set time [arrival $clock_pin]
+        if {$time ne ""} {
+          lappend driver_times $time
+        }
+      }
+    }
+    if {[llength $clock_times] == 0 || [llength $driver_times] == 0} {
+      stop "$engine: [llength $clock_times] SRAM clock pins and [llength $driver_times] driving registers timed"
+    }
+    set lead [expr {[mean $driver_times] - [mean $clock_times]}]
+    figure sram_lead_$engine [format %.1f $lead] "from $lead_low to $lead_high, [llength $clock_times] SRAMs" \
+      [expr {$lead >= $lead_low && $lead <= $lead_high}]
+  }
+
+  # axil_clk and the forwarded copy
+  set axil_times [lmap pin [register_pins axil_clk] {arrival $pin}]
+  set axil_times [lsearch -all -inline -not -exact $axil_times ""]
+  if {[llength $axil_times] == 0} {
+    stop "no axil_clk register timed"
+  }
+  set port_time [arrival [sta::get_port_pin [get_ports axil_clk_out]]]
+  if {$port_time eq ""} {
+    stop "no clock arrival at axil_clk_out"
+  }
+  set axil_mean [mean $axil_times]
+  figure axil_clk_insertion_ps [format %.1f $axil_mean] "reported, mean of [llength $axil_times] registers" 1
+  figure axil_clk_skew_ps [format %.1f [spread $axil_times]] "at most $tree_bound" [expr {[spread $axil_times] <= $tree_bound}]
+  figure axil_clk_out_offset_ps [format %.1f [expr {$port_time - $axil_mean}]] "within $tree_bound of the register mean" \
+    [expr {abs($port_time - $axil_mean) <= $tree_bound}]
+
+  # noc_clk trunk to the stage clusters
+  # A late east cluster takes the hold margin of the stage-to-stage paths, so it
+  # may trail the earlier clusters by no more than the SDC's hold uncertainty.
+  set east_bound 5.0
+  set clusters {}
+  foreach pin [register_pins noc_clk] {
+    if {[regexp {^u_noc_link\.u_stage(\d)\.} [get_full_name [get_cells -of_objects $pin]] -> stage]} {
+      set time [arrival $pin]
+      if {$time ne ""} {
+        dict lappend clusters $stage $time
+      }
+    }
+  }
+  if {[lsort [dict keys $clusters]] ne {1 2 3}} {
+    stop "noc_clk reaches stage clusters [dict keys $clusters]"
+  }
+  set cluster_means {}
+  foreach stage {1 2 3} {
+    set times [dict get $clusters $stage]
+    lappend cluster_means [mean $times]
+    figure noc_clk_insertion_stage$stage [format %.1f [mean $times]] "reported, mean of [llength $times] registers" 1
+  }
+  set noc_times [concat {*}[dict values $clusters]]
+  figure noc_clk_skew_ps [format %.1f [spread $noc_times]] "reported, every stage register" 1
+  figure noc_clk_balance_ps [format %.1f [spread $cluster_means]] "at most $tree_bound, between cluster means" \
+    [expr {[spread $cluster_means] <= $tree_bound}]
+  set east_late [expr {[lindex $cluster_means 2] - min([lindex $cluster_means 0], [lindex $cluster_means 1])}]
+  figure noc_clk_east_late_ps [format %.1f $east_late] "at most $east_bound" [expr {$east_late <= $east_bound}]
+}
+
+# Write the summary
+set handle [open $out_dir/summary.txt w]
+puts $handle "# dpe_top flat, $mode at $corner"
+puts $handle [join $summary \n]
+close $handle
+puts "summary: $out_dir/summary.txt"
+if {[llength $failures] > 0} {
+  puts "flat timing failed: $failures"
+  exit 1
+}
+puts "flat timing passed"
