@@ -699,3 +699,11 @@ each rail. Static IR drop at SS is held to 0.4% at the engine and 1.6% at the
 top, which add up to the 2% per rail of the requirements. Macro power counts
 2.5 mW per 256x64, 4 mW per 256x128, 1.5 mW per 64x64 and 0.8 mW per 64x28
 memory.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0eef462. A later change to rtl/ needs a reason
+from a report, a review or a failing test, and its record under runs/ quotes
+that reason. runs/rtl-freeze.rst lists the last changes before the freeze
+with the report lines that called for them.
