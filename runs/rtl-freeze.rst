@@ -78,3 +78,25 @@ Outlines
 What was not run on the frozen RTL: the whole sign-off. Its last whole run
 is that of 7b46aac (runs/signoff-whole.rst), before the filter, splat and
 distributor changes.
+
+Routed result of the frozen RTL
+-------------------------------
+
+``make final-engine final-top routed-engine routed-top THREADS=8`` on a clean
+checkout of 0eef462 (run route-10 in runs/table.csv) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, SS
+     - hold, FF
+   * - engine
+     - +1.3 ps
+     - +9.3 ps
+   * - top
+     - -9.2 ps
+     - +9.2 ps
+
+Both levels routed without router violations. The sign-off command has not
+judged this build.

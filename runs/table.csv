@@ -37,3 +37,5 @@ synth-8,dpe_engine,synthesis,-65,,,,,9316,14293,62506,14176,0.167,engine-rtl-tim
 synth-9,dpe_engine,synthesis,-39,,,,,9576,14293,64356,14599,0.143,engine-rtl-timing.rst
 synth-10,dpe_engine,synthesis,3,,,,,9581,14293,64457,14599,0.128,engine-rtl-timing.rst
 place-11,dpe_engine,placement,29,0,4,,,,,81449,14599,,engine-rtl-timing.rst
+route-10,dpe_engine,gds,1,,9,0,0,,,,,,rtl-freeze.rst
+route-10,dpe_top,gds,-9,,9,0,0,,,,,,rtl-freeze.rst
