@@ -63,7 +63,35 @@ Results
      - 276,366
      - 272,883
 
-The figures are the flow's own (``4_1_cts.log`` and ``final_summary.txt``,
+Sign-off (``--only slack,clocks``) of the new layout reads::
+
+    fail setup/func/SS: -0.025882 ns (at least 0), u_setup.s6_control_q[8]$_DFF_P_/QN
+    to u_setup.accumulator_q[58]$_DFFE_PP_/D; 3 of 55739 endpoints miss, by 0.04517 ns in all
+
+Hold passes at every corner. The worst hold slack is +19.8 ps at FF, +33.7 ps
+at TT and +53.2 ps at SS, against -33 ps at FF and -10 ps at TT before. The
+engine view's own ``min_period`` miss (-42 ps) is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - 7b46aac
+     - this run
+   * - setup WNS at SS (ps)
+     - -72.5
+     - -25.9
+   * - failing setup ends
+     - 27
+     - 3
+   * - setup TNS at SS (ps)
+     - -287
+     - -45
+   * - hold WNS at FF (ps)
+     - -33
+     - +19.8
+
+The other figures in the first table are the flow's own (``4_1_cts.log`` and ``final_summary.txt``,
 slow corner for setup and fast for hold). The distributor has left the list
 of failing paths. The worst setup path after the tree is now the input
 ``m_axis_tready`` into the enable of the collector's skid clock gate
@@ -81,10 +109,11 @@ The bench passed design, bench (15 runs) and mutants.
 Open
 ----
 
-- The routed hold slack fell from 10.9 to 4.9 ps, which is under the 10 ps
-  margin. This was not investigated.
+- The flow reports a routed hold slack of 4.9 ps, against 10.9 ps before.
+  Sign-off reads +19.8 ps. The gap was not investigated.
 - The skid clock gate's enable comes from ``m_axis_tready`` through two gates.
   The gate is not in the ``stream_out`` region under the ports. Putting it
   there, or registering the ready, was not tried.
 - The port-register skew at ``m_axis_tvalid`` (45 to 48 ps against 37 ps) was
-  not changed.
+  not changed. The clocks check of this run had not finished when this record
+  was written.
