@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 figure = "tile_lane_cycles"
 value = "bench_tile_cycles * bench_lanes"
 max = 13200
+
+# Outline at RTL freeze: 62% utilization, 2:1 (294.84 x 147.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 43466

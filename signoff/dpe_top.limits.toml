@@ -81,3 +81,8 @@ top_supply_layer = "M9"
 figure = "tile_lane_cycles"
 value = "bench_tile_cycles * bench_lanes"
 max = 13200
+
+# Outline at RTL freeze: two rows of three engines and the spine (906.71 x 352.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 319240
