@@ -666,6 +666,24 @@ memory stand at the east end, next to propagation. Ingress, lanes and the
 splat arbiter fill the band along the port edge, and propagation and egress
 lie east of them.
 
+The outline was sized at RTL freeze and is fixed since then, so that a netlist
+change cannot move it. The synthesized engine held 9,581 um2 of cells and
+14,601 um2 of macros. Scan flops add 1,064 um2, and repair, the clock tree and
+hold buffers about 8% of the cells, so the cells need 11,497 um2. At 62%, with
+0.6% of the core for taps, the core must hold 42,505 um2. A margin of four rows
+(1.08 um) all round and a 2:1 die then give a core of 538 rows of 5,420 sites
+(292.68 x 145.26 um) and a die of 294.84 x 147.42 um (43,465 um2). The macro
+band (five column pairs with their channels and the east memories) fits that
+core width.
+
+The top's core is three engines and two 10 um channels wide, 16,751 sites
+(904.55 um), and two engines and the spine high, 1,296 rows (349.92 um), which
+leaves a spine of 55.08 um. About 810 long wires cross the spine's narrowest
+cut on M2, M4 and M6 at about 70% of their tracks before local nets, which
+takes 55 um, and the top cells with scan and a 25% allowance for repair fill
+well under half of it. With the same four-row margin the die is 906.71 x
+352.08 um (319,236 um2).
+
 The top holds two rows of three engines: the south row in R0 and the north row
 in MX, so that every engine's ports face the spine between the rows. Plain
 channels between engines are 10 um. The spine holds every top cell. The

@@ -38,21 +38,19 @@ foreach inst $flops {
 }
 
 # Size the core
-# Repair, the clock tree and hold buffers add about 8% to the scan netlist's cells, and taps take
-# about 0.6% of the core at a 25 um tap pitch.
-set target_utilization 0.62
+# The outline is fixed at the figures derived in the specification's floorplan section, so that a
+# netlist change cannot move it. The budget below only reports the utilization it gives.
+set rows 538
+set sites 5420
 set repair_allowance 0.08
-set tap_share 0.006
 set cell_budget [expr {($cell_area + $scan_growth) * (1.0 + $repair_allowance)}]
-set core_target [expr {($macro_area + $cell_budget) / ($target_utilization - $tap_share)}]
-
-# Keep the die at 2:1
-# With a margin of four rows all round, a core of R rows needs 10 R + 40 sites for a 2:1 die.
 set margin [expr {4 * $row_height}]
-set site_area [expr {$site_width * $row_height}]
-set rows [expr {int(ceil((-40.0 + sqrt(1600.0 + 40.0 * $core_target / $site_area)) / 20.0))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
-# Measure the macro band
+# Check the macro band
 set bank_master [$db findMaster fakeram_256x64]
 set line_master [$db findMaster fakeregfile_64x64]
 set sample_master [$db findMaster fakeram7_64x28]
@@ -61,20 +59,14 @@ set channel 12.0
 set pair_width [expr {2 * $column_width + $channel}]
 set east_width [expr {double(max([$line_master getWidth], [$sample_master getWidth])) / $dbu}]
 set band_width [expr {5 * $pair_width + $channel + $east_width}]
-while {(10 * $rows + 40) * $site_width < $band_width} {
-  incr rows
+if {$band_width > $core_width} {
+  error [format "Engine outline: the macro band needs %.2f um of a %.2f um core" $band_width $core_width]
 }
-set sites [expr {10 * $rows + 40}]
 
-# Make the outline
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 puts [format "Engine outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" \
   $cell_area $scan_growth $macro_area]
-puts [format "Engine outline: core target %.1f um2, %d rows of %d sites, die %.3f x %.3f um" \
-  $core_target $rows $sites $die_width $die_height]
+puts [format "Engine outline: %d rows of %d sites, die %.3f x %.3f um, utilization with allowance %.1f%%" \
+  $rows $sites $die_width $die_height [expr {100.0 * ($macro_area + $cell_budget) / ($core_width * $core_height)}]]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

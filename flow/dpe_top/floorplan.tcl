@@ -26,29 +26,27 @@ set engine_master [[lindex $engines 0] getMaster]
 set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
 set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
 
-# Size the spine
-# About 810 long wires cross the spine's narrowest cut on M2, M4 and M6 at about 70% of their
-# tracks before local nets, which takes 55 um. The spine grows when the top cells, with scan and
-# an allowance for repair, would fill more than half of it.
+# Size the core
+# The outline is fixed at the figures derived in the specification's floorplan section, so that a
+# netlist change cannot move it: three engines and two 10 um channels across, two engines and a
+# spine of about 55 um up. The spine must hold the top cells, with scan and repair, at half density.
 set channel 10.0
+set sites 16751
+set rows 1296
 set margin [expr {4 * $row_height}]
-set die_width [expr {3 * $engine_width + 2 * $channel + 2 * $margin}]
-set spine_height 55.0
-set cell_budget [expr {$cell_area * 1.25}]
-set spine_area_needed [expr {$cell_budget / 0.5}]
-if {$spine_area_needed > $spine_height * ($die_width - 2 * $margin)} {
-  set spine_height [expr {$spine_area_needed / ($die_width - 2 * $margin)}]
-}
-
-# Make the outline
-# The core height is a whole number of rows, and the engines stand on its top and bottom edges.
-set rows [expr {int(ceil((2 * $engine_height + $spine_height) / $row_height))}]
-set sites [expr {int(ceil((3 * $engine_width + 2 * $channel) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set spine_height [expr {$core_height - 2 * $engine_height}]
+if {3 * $engine_width + 2 * $channel > $core_width + 0.001 || $spine_height < 50.0} {
+  error [format "Top outline: engines of %.3f x %.3f um do not fit a %.3f x %.3f um core" \
+    $engine_width $engine_height $core_width $core_height]
+}
+set cell_budget [expr {$cell_area * 1.25}]
+if {$cell_budget > 0.5 * $spine_height * $core_width} {
+  puts [format "Top outline: the top cells with allowance (%.1f um2) fill more than half of the spine" $cell_budget]
+}
 puts [format "Top outline: cells %.1f um2, engines %.3f x %.3f um, spine %.2f um, die %.3f x %.3f um" \
   $cell_area $engine_width $engine_height $spine_height $die_width $die_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
