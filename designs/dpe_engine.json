@@ -49,6 +49,7 @@
       "+test=transpose",
       "+test=samples",
       "+test=outside",
+      "+test=low_confidence",
       "+test=starved",
       "+test=reset_mid",
       "+test=first",

@@ -184,6 +184,18 @@ def engine_cases():
                    [(10, 10, 3000), (40, 20, 3100), (32, 50, 2900)]),
     ])
 
+    # Low odd confidences and small range shifts. In every other case each window
+    # that lies exactly half way between two depths has tap weights that are
+    # multiples of four, so the two low bits of its products are zero. These
+    # tiles have 43 such windows over the three passes, and in 42 of them some
+    # weight is not a multiple of four.
+    write_engine_case('low_confidence', [
+        EngineTile(sc.ROOM, 1, 6, 3, identity_params(6, 3), random_samples(12, 9),
+                   range_shift=1, splat_confidence=5, sample_confidence=3),
+        EngineTile(sc.FAR, 0, 8, 5, identity_params(8, 5), random_samples(13, 4),
+                   range_shift=2, splat_confidence=3, sample_confidence=7),
+    ])
+
     # Near depths left in both sets by a reset, then a far tile on the same place
     write_engine_case('reset', [
         EngineTile(sc.NEAR, 0, 3, 3, identity_params(3, 3), random_samples(6, 8)),

@@ -332,7 +332,8 @@ module dpe_engine_tb;
 
         if (!$value$plusargs("test=%s", test_name)) test_name = "zero";
         case (test_name)
-            "zero", "one_pixel", "samples", "outside", "first", "workload", "transpose": case_name = test_name;
+            "zero", "one_pixel", "samples", "outside", "low_confidence", "first", "workload", "transpose":
+                case_name = test_name;
             "odd_shift": case_name = "shift";
             "starved": case_name = "zero";
             "reset_mid": case_name = "reset";
