@@ -25,6 +25,9 @@ module dpe_top_tb;
     localparam bit [11:0] TILES_OUT = 12'h01C;
     localparam bit [11:0] POSE_BASE = 12'h040;
 
+    // Core cycles from a held header's first allowed cycle to its handshake
+    localparam int HEADER_LATENCY = 1;
+
     // Clocks
     real period_ns;
     real noc_period_ns;
@@ -697,12 +700,9 @@ module dpe_top_tb;
     longint read_cycle = 0;
     longint read_axil_cycle = 0;
 
-    longint write_start_cycle = 0;
-
     task automatic axil_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
         bit address_done, data_done;
         @(negedge axil_clk_out);
-        write_start_cycle = core_cycle;
         s_axil_awaddr = address;
         s_axil_awvalid = 1'b1;
         s_axil_wdata = data;
@@ -794,6 +794,19 @@ module dpe_top_tb;
         write_pose(pose);
         axil_write(COMMIT, 32'h1);
         $display("core cycle %0d: pose %0d committed", core_cycle, pose);
+    endtask
+
+    // Core cycle of the last register clock edge
+    longint register_edge = 0;
+    always @(posedge axil_clk_out) register_edge <= core_cycle;
+
+    // Write the commit bit so that the write lands at core cycle `landing`, a register clock edge
+    task automatic commit_at(input longint landing);
+        while (core_cycle < landing - 3) @(negedge axil_clk_out);
+        axil_write(COMMIT, 32'h1);
+        if (write_cycle != landing) begin
+            $display("core cycle %0d: commit aimed at core cycle %0d landed at %0d", core_cycle, landing, write_cycle);
+        end
     endtask
 
     task automatic wait_pose_taken();
@@ -1336,7 +1349,7 @@ module dpe_top_tb;
     task automatic run_commit();
         bit [31:0] status;
         int lo, hi, offset, frame, engine;
-        longint target, latency;
+        longint target, landed;
         watchdog_cycles = 8 * TILE_CYCLES;
 
         // Pose A, then B committed mid-frame with C written to the shadows after it
@@ -1359,40 +1372,43 @@ module dpe_top_tb;
         start_frames(3);
         wait_pose_taken();
 
-        // Commit near the header that clears the flag, closing in on the cycle of the clear
+        // Commit near the header that takes the pose, closing in on the core cycle of the load.
+        // The header is held to a cycle of either phase of the register clock, so that a commit can
+        // land at any core cycle after it, and the tries end on the first cycle whose commit the
+        // frame does not take, which is the cycle of the load.
         lo = -16;
         hi = 40;
-        latency = 4;
         for (int k = 0; k < case_tiles - 3; k++) begin
             frame = 3 + k;
             engine = tile_engine(3 + k);
             commit_pose(3 + 2 * k);
-            latency = write_cycle - write_start_cycle;
             write_pose(4 + 2 * k);
             while (engine_tile[engine] >= 0 || queue_size[engine] > 0 || !s_axis_dest_ready[engine])
                 @(posedge core_clk);
             offset = (lo + hi) / 2;
-            @(posedge core_clk);
+            @(negedge axil_clk_out);
             target = core_cycle + 60;
+            if (((target + HEADER_LATENCY + offset - register_edge) & 1) != 0) target++;
             header_hold[frame] = target;
             queue_tile(3 + k);
             start_frames(frame + 1);
-            while (core_cycle < target + offset - latency) @(posedge core_clk);
-            axil_write(COMMIT, 32'h1);
+            commit_at(target + HEADER_LATENCY + offset);
             while (frame_headers_sent[frame] == 0) @(posedge core_clk);
             repeat (60) @(posedge core_clk);
             axil_read(STATUS, status);
+            landed = write_cycle - header_accept_cycle[frame];
             if (status[0]) begin
                 chosen_block[3 + k] = tile_block(3 + k, 0);
-                if (offset < hi) hi = offset;
+                if (landed < hi) hi = landed;
             end else begin
                 chosen_block[3 + k] = tile_block(3 + k, 1);
-                if (offset > lo) lo = offset;
+                if (landed > lo) lo = landed;
             end
-            $display("try %0d: commit taken %0d core cycles after the header, frame %0d expects pose %s, flag %b",
-                     k, write_cycle - header_accept_cycle[frame], frame, status[0] ? "X" : "Y", status[0]);
+            $display("try %0d: commit taken %0d core cycles after the header (aimed at %0d), frame %0d expects pose %s, flag %b",
+                     k, landed, offset, frame, status[0] ? "X" : "Y", status[0]);
         end
-        $display("commit lands with the clear between offsets %0d and %0d", lo, hi);
+        $display("commit taken by the frame up to %0d core cycles after the header, and not from %0d on", lo, hi);
+        if (hi - lo != 1) fail($sformatf("the commit tries did not close in on one core cycle: %0d to %0d", lo, hi));
         wait_tiles(tiles_expected);
     endtask
 
