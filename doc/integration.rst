@@ -1,0 +1,508 @@
+Muhabura-DPE integration notes
+==============================
+
+Muhabura-DPE is the head-motion depth propagator of the headset SoC, built in
+ASAP7 for a 1.35 GHz core clock. You place one hard block, ``dpe_top``. It
+holds six copies of the hardened engine ``dpe_engine`` in two rows of three,
+and a spine between the rows with the registers, the setup unit, the stream
+distributor and collector, and the three-stage NoC link that crosses the block
+from west to east. The engine views are delivered too, but you need them only
+to time or check the block flat.
+
+Two revisions are delivered. A0 is the frozen design. B0 is A0 after a
+hold-and-slew ECO on the routed databases of both levels, with the same
+outline, pins and grid. What the ports do is specified in the interface
+description (sections Top ports to Resets), and the behaviour behind them in
+the specification.
+
+Unless a row says otherwise, the figures below come from the routed build of
+commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The DEF of
+both levels in that build has the same SHA-256 as the DEF that the whole
+sign-off run of commit 9257597 read (its ``report.json`` inputs), so the
+sign-off figures of that run describe this layout. The GDS files differ from
+that run's only in their date stamps.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - size (um)
+     - signal pins
+     - layers the block uses
+   * - ``dpe_top``
+     - 906.714 x 352.08
+     - 552 on the north edge (M7), 520 on the west edge and 520 on the east
+       edge (M4 and M6 in turn)
+     - M1 to M9
+   * - ``dpe_engine``
+     - 294.84 x 147.42
+     - 154 on the north edge (M5, 0.48 um pitch)
+     - M1 to M6
+
+The top's abstract LEF blocks every layer from M1 to M9 over the whole die,
+so you cannot route over the block. Connect its pins from outside the
+outline on the pin's own layer.
+
+The north pins stand above the middle engine, from x = 307.92 um to
+598.22 um, in this order from the west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x (um)
+   * - input stream ``s_axis_*``
+     - 270
+     - 307.92 to 449.68
+   * - AXI4-Lite ``s_axil_*``, ``irq`` and ``axil_clk_out``
+     - 108
+     - 450.19 to 506.58
+   * - clocks and resets
+     - 5
+     - 507.09 to 509.20
+   * - scan ports
+     - 22
+     - 509.71 to 520.78
+   * - output stream ``m_axis_*``
+     - 147
+     - 521.30 to 598.22
+
+The NoC input (``noc_in_*``) is on the west edge and the NoC output
+(``noc_out_*``) on the east edge, both from y = 151.50 um to 200.46 um, which
+is inside the spine. Place the ISP side of the link to the west of the block
+and the compositor side to the east.
+
+In the engine, the distributor link (``dist_*``) enters at x = 44.22 um to
+75.90 um, the clock, reset and scan pins lie at 142.62 um to 151.74 um, and
+the collector link (``coll_*``) leaves at 218.46 um to 250.14 um. The north
+row of engines is mirrored (MX), so every engine's pins face the spine.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground VSS. The views are timed at
+0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C). There is no power
+switch and no second domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - straps
+   * - ``dpe_top``
+     - VDD and VSS on M9, vertical, across the die
+     - 1.6 um wide, one of each rail every 11.25 um
+   * - ``dpe_engine``
+     - VDD and VSS on M6, horizontal, across the engine
+     - 0.288 um wide, one of each rail every 4.32 um
+
+M8 and M9 of the top carry power only. The top's M7 straps (0.544 um every
+5.4 um) join the engines' M6 pins.
+
+You feed the block at bumps on its M9 straps. The drop analysis assumes a
+16 um square pad on each rail every 45 um in both directions, the VSS array
+offset from the VDD array by half a pitch, which gives 160 pads on each rail.
+Each pad covers at least one M9 strap of its net. The feed points stand on
+the straps under each pad, 3,200 on VDD and 3,040 on VSS, and are listed in
+signoff/dpe_top.bumps.toml. If your bump plan differs, the top's drop figure
+does not hold and must be measured again.
+
+The static IR-drop limit of 2% per rail is shared between the levels,
+because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the supply
+     - at 0.63 V
+     - measured (whole sign-off of 9257597)
+   * - ``dpe_engine``
+     - 0.4%
+     - 2.52 mV
+     - 0.49% on VDD (3.06 mV at the clock root), VSS passes
+   * - ``dpe_top``
+     - 1.6%
+     - 10.08 mV
+     - 6.1% on VDD and 6.6% on VSS, with the top's own cells at 1.76% and
+       1.61%
+
+The top's figure is not a silicon estimate. The drop check injects each
+engine's 262 mA on one line down the engine's centre, so the worst nodes lie
+on those lines and follow their distance to the nearest bump column. The
+section on what is not signed off gives the status.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - where it is defined
+     - period in func
+     - period in shift
+   * - ``core_clk``
+     - port ``core_clk``
+     - 740.7 ps (1.35 GHz)
+     - 5 ns
+   * - ``axil_clk``
+     - inside, ``core_clk`` divided by two at ``u_clk_rst.u_axil_buffer.u_cell/Y``
+     - 1,481.5 ps
+     - none, the divider is bypassed
+   * - ``axil_clk_out``
+     - port ``axil_clk_out``, ``axil_clk`` forwarded
+     - 1,481.5 ps
+     - ``core_clk`` forwarded
+   * - ``noc_clk``
+     - port ``noc_clk``
+     - 909.1 ps (1.1 GHz)
+     - 5 ns
+
+``axil_clk`` is derived from ``core_clk``, so the transfers between the
+registers and the core are timed paths and need no synchronizer. The block
+forwards ``axil_clk`` on ``axil_clk_out``, and your AXI4-Lite master must run
+on that port's clock. The AXI4-Lite budgets count from the edge at that port.
+
+``noc_clk`` is asynchronous to ``core_clk`` and shares no logic with it or
+with ``axil_clk``. The constraints declare no clock group between them,
+because none is needed and any path that appeared would then be timed. Treat
+``noc_clk`` as asynchronous at your level as well.
+
+In shift, the tester drives ``core_clk`` and ``noc_clk`` at 200 MHz each.
+
+The timing views carry the block's clock insertion delay in their arcs. Their
+minimum periods are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``core_clk``
+     - ``noc_clk``
+   * - ``dpe_top_slow.lib``
+     - 723.7 ps
+     - 802.3 ps
+   * - ``dpe_top_typical.lib``
+     - 537.0 ps
+     - 578.1 ps
+   * - ``dpe_top_fast.lib``
+     - 445.5 ps
+     - 453.2 ps
+   * - ``dpe_engine_slow.lib``
+     - 744.2 ps
+     -
+
+The engine view's 744.2 ps is 3.5 ps over the core period. It comes from the
+engine flow's own report and is listed as open below. The top's view does not
+carry the engines' own minimum period, so it reads 723.7 ps, but the block
+needs 744.2 ps at SS until that item closes.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input. Each input is
+asynchronous and is released through a two-stage synchronizer on its own
+clock. Hold a reset low for at least four cycles of its domain's clock with
+the clock running. The domain's ready outputs fall within three clock edges
+after the input falls and rise within four after it rises. No port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - The engines drop every tile in flight and clear their bank sets, the
+       distributor and collector empty their buffers, and a tile partly sent
+       on ``m_axis`` ends without its last beat. The registers and the active
+       pose keep their values.
+   * - ``axil_rst_n``
+     - The registers, the pending copy and the pending flag return to their
+       defaults. The active pose stays, so the frame in flight finishes with
+       it.
+   * - ``noc_rst_n``
+     - The three NoC stages empty and ``noc_in_ready`` falls. Nothing else
+       is touched.
+
+The divider that makes ``axil_clk`` is reset only while ``core_rst_n`` and
+``axil_rst_n`` are both low, so the registers stay reachable through a core
+reset. The active pose has no reset, and software must write and commit a
+pose before the first frame after power-up.
+
+Port budgets
+------------
+
+The budgets are given as input and output delays outside the block, counted
+from the mean clock arrival at the block's registers (``core_clk`` and
+``noc_clk``) or from the edge at ``axil_clk_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside delay, max
+     - outside delay, min
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
+     - 300 ps
+     - 0 ps
+   * - ``s_axil_*``, ``irq``
+     - ``axil_clk_out``
+     - 740 ps
+     - 0 ps
+   * - ``noc_in_*``, ``noc_out_*``
+     - ``noc_clk``
+     - 410 ps
+     - 0 ps
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in func
+     - ``core_clk``
+     - 300 ps
+     - 0 ps
+   * - ``scan_in[9:8]``, ``scan_out[9:8]`` in func
+     - ``noc_clk``
+     - 410 ps
+     - 0 ps
+   * - every port in shift
+     - ``core_clk`` or ``noc_clk``
+     - 2.5 ns
+     - 0 ps
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every
+output with a 4 fF load. Transitions on data nets are held to 160 ps in A0
+and 110 ps in B0. ``core_rst_n`` and ``axil_rst_n`` are bounded to 740.7 ps
+and ``noc_rst_n`` to 909.1 ps into the first synchronizer stage, and the
+reset inputs have no hold check.
+
+The port budgets assume that the registers on the port paths are clocked
+within 37.0 ps of their mean (5% of the core period). In the whole sign-off
+of 9257597 they spread to 41.5 ps at SS (144 of 431 registers over), so a
+stream path can lose up to 4.5 ps against its budget until this closes.
+
+Scan and test controls
+----------------------
+
+``scan_mode`` and ``scan_en`` must be tied to 0 in functional use. In shift
+you drive ``scan_mode`` and ``scan_en`` to 1 and hold the three resets high.
+``scan_mode`` then bypasses the clock divider, so ``axil_clk`` is
+``core_clk``, opens every clock gate and bypasses the reset synchronizers.
+Every flip-flop but the synchronizers' first stages is on a chain, and no
+chain mixes ``core_clk`` and ``noc_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - order from ``scan_in`` to ``scan_out``
+     - length
+   * - 0 to 7
+     - ``core_clk``
+     - chain k of engines 0 to 5 in turn, then the top's own flip-flops
+     - 14,198 (chain 0) and 14,205 flip-flops
+   * - 8 and 9
+     - ``noc_clk``
+     - the NoC link's flip-flops
+     - 784 flip-flops each
+
+Each engine has eight chains of 1,824 (chain 0) and 1,825 flip-flops. The
+lengths are those of the chain file that the routed top of 3bb564b wrote
+(``scan_chains.tsv``). In functional use the scan paths are false paths, and
+a structural proof on the routed netlists shows that every scan input reaches
+only scan inputs of flip-flops whose enable follows ``scan_en`` (``make
+scan-proof``, 17 checks at the engine and 84 at the top on the build of
+9257597).
+
+Revisions A0 and B0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0, within the limits of the ECO
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - setup uncertainty
+     - 22 ps
+     - 22 ps
+   * - max transition on data nets
+     - 160 ps
+     - 110 ps
+   * - outline, pins, grid, macros, flip-flops and clock tree
+     - as built
+     - unchanged
+   * - standard cells
+     - as built
+     - resized and buffers added, under 4% more instances per level, and
+       existing cells moved by at most 3 um
+   * - logic
+     - frozen RTL
+     - proved equivalent to the A0 netlist
+
+Nothing that you connect to moves between the revisions, so a floorplan made
+for A0 takes B0 without change. Replace every view of a level together,
+because the B0 netlist, SPEF and timing views hold the ECO's new cells.
+
+At commit 3bb564b the ECO has not been started, so no B0 view exists and
+``make views-b0`` stops at its first input.
+
+Views and make targets
+----------------------
+
+``make views-a0`` and ``make views-b0`` write every view of one revision
+into ``build/handoff/REV/LEVEL/``, and ``make views`` writes both. Each
+target ends by listing what it wrote with the sizes in bytes
+(``contents.txt``). Nothing is rebuilt by these targets. A view that the
+build wrote is copied, and the others are written from the routed database
+in sessions of the layout tool. A missing input fails the target and names
+the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/handoff/REV/LEVEL/``
+     - engine
+     - top
+   * - GDS
+     - ``LEVEL.gds``
+     - copied from ``make final-engine``
+     - copied from ``make final-top``
+   * - abstract
+     - ``LEVEL.lef``
+     - copied from ``make final-engine``
+     - written
+   * - timing views, SS, FF and TT
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - copied from ``make final-engine``
+     - written, one corner a session
+   * - netlist
+     - ``LEVEL.v``
+     - copied
+     - copied
+   * - parasitics
+     - ``LEVEL.nominal.spef``
+     - written
+     - written
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - written
+     - written
+   * - routed layout
+     - ``LEVEL.odb`` and ``LEVEL.def``
+     - copied
+     - copied
+   * - timing and IR reports
+     - ``signoff/report.json``, ``signoff/timing/MODE/CORNER/``,
+       ``signoff/ir/``
+     - copied from the whole sign-off run
+     - copied from the whole sign-off run
+
+The written views follow these rules:
+
+- The platform has one extraction model, which sign-off also reads at every
+  corner, so there is one SPEF for each level, named after the extraction
+  corner ``nominal``.
+- Each SDC is the project's constraint file for that mode, read on the routed
+  database with its extracted wires and written back. The port delays then
+  name the register whose clock arrival lies nearest the mean at SS and FF
+  together. Sign-off finds that register again at each corner.
+- The timing views describe the func mode only.
+- The top's timing views are written from the func SDC without its
+  ``set_driving_cell`` lines, which would count the port driver into every
+  arc. The writer leaves out exceptions with ``-through`` or ``-to``, so the
+  scan ports' false paths are timed in the views, which makes them pessimistic
+  there.
+- The timing and IR reports are copied only from a whole run (verdict PASS,
+  OPEN or FAIL) that read the same ``final.def`` and GDS as the ones handed
+  off, checked by SHA-256, with setup and hold reports for func and shift at
+  SS, FF and TT and the drop of both rails.
+
+For B0, the inputs default to ``build/dpe_engine_b0/``,
+``build/dpe_top_b0/``, ``constraints/LEVEL_b0.MODE.sdc`` and
+``build/signoff/LEVEL_b0/``. The routed database is the flow's
+``6_final.odb`` under the level's folder. You can name another one, for
+example ``make views-b0 VIEWS_DATABASE_b0_dpe_top=build/dpe_top_b0/final.def``,
+and the other inputs have variables of the same form in scripts/handoff.mk.
+
+``make views-a0`` on the build of 3bb564b wrote every layout view of both
+levels in about a minute on two threads, and then failed as it must, because
+that build has no whole sign-off run::
+
+    reports: build/signoff/dpe_engine/report.json is missing; run the whole sign-off of this level first
+    reports: build/signoff/dpe_top/report.json is missing; run the whole sign-off of this level first
+
+Given the reports of the whole run of 9257597, it refused them on the top's
+GDS, which differs from this build's in its date stamps::
+
+    reports: the run read another build/dpe_top/dpe_top.gds than the one handed off
+
+What is not signed off
+----------------------
+
+At commit 3bb564b neither level is signed off, and the B0 ECO has not been
+started. The open items are those of signoff/pending, with figures from the
+whole sign-off of 9257597 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and check
+     - figure
+     - reason
+   * - engine, slew
+     - 6 pins over 160 ps at SS, worst 196.5 ps
+     - the router took those nets round the wide M5 straps at up to three
+       times their direct length, and a repair on the routed engine did not
+       converge
+   * - engine, IR drop
+     - 0.49% on VDD against 0.4%
+     - the worst node is the clock root
+   * - engine flow's own slack
+     - -3.5 ps setup at SS
+     - sign-off reads +2.4 ps on the same layout, but the engine view takes
+       its minimum period from the flow's figure
+   * - top, slack
+     - minimum period -3.5 ps at ``u_engine0/core_clk``
+     - the engine view's figure above; setup (+16.7 ps) and hold (+16.1 ps)
+       are met
+   * - top, slew
+     - 2 pins over 160 ps, worst 182.0 ps at ``m_axis_tdata[63]``
+     - not yet repaired
+   * - top, port-register skew
+     - 41.5 ps against 37.0 ps at SS
+     - the clock trunk buffers spread the port registers
+   * - top, DRC
+     - 15,143 markers (M4.W.3 and M4.S.2)
+     - all at the engine's own M4 to M5 vias under the wide M5 straps, which
+       the engine's own DRC windows did not cover
+   * - top, IR drop
+     - 6.1% on VDD and 6.6% on VSS against 1.6%
+     - the check puts each engine's current on one line, as described under
+       Power, and no own analysis with the current spread over the engine
+       stands in for it yet
+   * - top, levels
+     - engine OPEN
+     - follows from the engine rows above
+   * - flat timing of the top with the engines
+     - core_clk balance 84.3 ps at SS and 50.1 ps at FF against 37.0 ps,
+       setup -3.4 ps inside the engines
+     - the engines' clock insertion and the top's registers are not balanced
+       in the flat view
+   * - placed top, CI step
+     - -0.4 ps setup with ideal clocks (``make ci`` of 9257597)
+     - the routed top's figure is the slack row above
+
+The mutants that survive the benches are listed in the record of mutant
+survivors under runs/. They are within the sign-off bars but each still needs
+a better test.
