@@ -1,5 +1,8 @@
 # Hand-off views
 
+# Keep the including Makefile's default goal
+handoff_default_goal := $(.DEFAULT_GOAL)
+
 HANDOFF := build/handoff
 HANDOFF_REVISIONS := a0 b0
 HANDOFF_LEVELS := dpe_engine dpe_top
@@ -64,7 +67,7 @@ views_session = mkdir -p $(HANDOFF)/work/$(1)/$(2) && \
 # typical view of the same revision.
 typical_libs = '$$(TC_NLDM_LIB_FILES) $(if $(filter dpe_top,$(2)),$(abspath $(VIEWS_SOURCE_$(1)_dpe_engine))/dpe_engine_typical.lib,$$(ADDITIONAL_LIBS))'
 
-.PHONY: views
+.PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS))
 views: $(addprefix views-,$(HANDOFF_REVISIONS))
 
 define handoff_level
@@ -131,3 +134,5 @@ $(HANDOFF)/$(1)/$(2)/contents.txt: $(HANDOFF)/$(1)/$(2)/copied.done $(addprefix 
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+
+.DEFAULT_GOAL := $(handoff_default_goal)
