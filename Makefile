@@ -10,12 +10,15 @@ THREADS ?= 4
 export FLOW_HOME
 
 include tools/tools.mk
+include scripts/handoff.mk
 
 ENGINE := build/dpe_engine
 TOP := build/dpe_top
 
 # Cells that layout steps may not add or resize to
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Scan flops may change drive and Vt, as the plain flops before the swap, but
+# not to x4 or to the falling-edge SDFL.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFLQx4*
 
 # Where the top's flow finds the engine views
 FLOW_SETTINGS := ENGINE_VIEWS=$(CURDIR)/build/dpe_engine
@@ -72,7 +75,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 place-engine: $(ENGINE)/placed.def
 
 $(ENGINE)/place.inputs: $(ENGINE)/synth.v FORCE
-	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl,$(FLOW_DONT_USE))
 
 $(ENGINE)/placed.def: $(ENGINE)/place.inputs
 	$(call run_placement,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
@@ -80,7 +83,7 @@ $(ENGINE)/placed.def: $(ENGINE)/place.inputs
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl,$(FLOW_DONT_USE))
 
 $(TOP)/placed.def: $(TOP)/place.inputs
 	$(call run_placement,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
@@ -101,7 +104,7 @@ $(ENGINE_LEF): $(ENGINE)/views.inputs
 final-engine: $(ENGINE)/final.def
 
 $(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
-	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py,$(FLOW_DONT_USE))
 
 $(ENGINE)/final.def: $(ENGINE)/final.inputs
 	$(call run_final,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
@@ -112,7 +115,7 @@ $(ENGINE)/final.def: $(ENGINE)/final.inputs
 final-top: $(TOP)/final.def
 
 $(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE)/final.def FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl,$(FLOW_DONT_USE))
 
 # The top gets a repair of its own on the routed database, read with its
 # extracted wires, before fill.

@@ -692,13 +692,18 @@ register stages beside each engine's pins, and NoC stages 1, 2 and 3 at its
 west end, middle and east end. The NoC input is on the west edge and the
 output on the east edge, both inside the spine. The streams, AXI4-Lite,
 ``irq``, ``axil_clk_out``, the clocks, resets and scan ports are on the north
-edge above the middle engine.
+edge above the middle engine. Their signal nets cross the north middle
+engine on M7, about 150 um, where no buffer can stand, so they are routed at
+three times the M7 width.
 
 Clock trees
 -----------
 
 The core tree at the top is balanced to the engines' clock pins with the
-engines' own insertion delay counted. Inside the engine, the SRAM clock pins
+engines' own insertion delay counted. Each engine's timing view gives as that
+delay the mean insertion of the engine's port registers, so the top's tree
+lines those registers up with the spine's link registers that they talk to.
+Inside the engine, the SRAM clock pins
 are on a branch of their own about 30 ps ahead of the registers that drive
 them, so that the 50 ps of SRAM input hold is met by skew rather than by
 buffers. The paths into the SRAMs give up that time in setup, and the read
@@ -711,7 +716,9 @@ Power and layers
 
 The engine routes signals on M2 to M6. Its grid has rails on M1 and M2 and
 straps on M5 and M6, joins the macros' M4 pins from M5, and its supply pins
-are its M6 straps. The top routes signals on M2 to M7 and keeps M8 and M9 for
+are its M6 straps. The vias onto the macros' 96 nm M4 bars have a 72 nm M4
+pad, because a pad as tall as the bar is an even multiple of the M4 width,
+which the kit's rules forbid. The top routes signals on M2 to M7 and keeps M8 and M9 for
 power. Its M8 and M9 straps cover the die, reach the engines' M6 pins and the
 spine's own grid through M7, and are fed at bumps on M9 at most 45 um apart on
 each rail. Static IR drop at SS is held to 0.4% at the engine and 1.6% at the

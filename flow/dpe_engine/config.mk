@@ -36,6 +36,7 @@ export MACRO_PLACE_HALO = 1 1
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_post.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
@@ -75,4 +76,10 @@ export REPAIR_SLEW_MARGIN = 31
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_grt_post.tcl
+
+# Slew repair on the final guides
+# A margin of 40% repairs toward 96 ps, for the channel nets that detailed
+# routing takes beyond their guides.
+export ROUTE_SLEW_MARGIN = 40
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_post.tcl

@@ -268,6 +268,44 @@ dict for {inst_name branch} $branches {
   puts [format "%-52s %9.1f %9.1f %7.1f" $inst_name $target $arrival [expr {$target + $lead - $arrival}]]
 }
 
+# Put the clock buffers over the supply straps
+# A clock buffer draws the most current of any cell, and the drop check found
+# the tree's root and SRAM branch buffers at the ends of the rail segments in
+# the macro channels, about a micron along an M2 rail from the nearest via
+# stack. Each buffer within 2 um of a VDD strap's centre line is moved onto it,
+# and legalization then takes it to the nearest free sites.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set straps [lsort -integer -unique $straps]
+set reach [expr {2 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_buf* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set best ""
+  foreach strap $straps {
+    if {$best eq "" || abs($strap - $middle) < abs($best - $middle)} {
+      set best $strap
+    }
+  }
+  if {$best eq "" || abs($best - $middle) > $reach || abs($best - $middle) < $dbu / 4} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $best - $middle}] $y
+  incr moved
+}
+puts "Clock buffers: $moved moved onto the VDD straps of [llength $straps] strap shapes"
+
 # Keep the branches as built
 foreach inst [$block getInsts] {
   if {[string match sram_clock_buf* [$inst getName]]} {

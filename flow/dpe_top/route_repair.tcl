@@ -24,16 +24,33 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# Read the routed wires as the final report does
+# Read the routed wires as sign-off does
+# The layout tool's own extraction read the clock trunk about 38 ps earlier
+# than sign-off's extractor, which counts the cut resistance, so each round
+# writes the layout as DEF and times it with the final extraction's
+# parasitics.
 source [file join [file dirname [info script]] final_report.tcl]
-define_process_corner -ext_model_index 0 X
+set extract_script [file join [file dirname [info script]] .. .. scripts extract_final.tcl]
 
 proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) $::extract_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "Route repair: the extraction wrote no $spef"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+
+  # Take the port budgets from the extracted clock
+  # The SDC ties each port delay to the mean clock arrival as it stands when
+  # the SDC is read, and sign-off reads it after the parasitics.
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Count slew over a limit with scan_mode free
@@ -85,10 +102,11 @@ proc layout_snapshot {} {
 # engine, where no repeater can stand. Pins that fall on an M7 strap are led
 # down the nearest free track, next to another port's wire, and such a pair
 # couples enough to break the slew limit. Each port wire over the slew aim
-# gets two free tracks on either side and is routed again in the first round.
-# The rule is kept off the other port wires, because spacing them all sent
-# some of them round the straps and made them longer.
-create_ndr -name port_spacing -spacing {M7 *3}
+# gets two free tracks on either side, at the three-fold width that every
+# north port wire has from global routing on, and is routed again in the
+# first round. The spacing is kept off the other port wires, because spacing
+# them all sent some of them round the straps and made them longer.
+create_ndr -name port_spacing -width {M7 0.096} -spacing {M7 *3}
 set aim [expr {160.0 * (1 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
 set die [$block getDieArea]
 set port_nets {}

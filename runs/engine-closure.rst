@@ -1,0 +1,140 @@
+Engine closure by class
+=======================
+
+The whole sign-off of 9257597 left the engine OPEN on slew and IR drop, with
+the flow's own report reading -3.5 ps of setup where sign-off read +2.4 ps,
+and the top's DRC finding markers at the engine's own M4 to M5 vias. This
+record takes each class at its cause. Every trial below is a full engine
+build (``make final-engine THREADS=8``) from the synthesized netlist of the
+frozen RTL, in a clone of its own, checked with ``signoff run
+signoff/dpe_engine.toml --only slack,electrical`` (and ``--only ir``) into a
+folder of its own. A rebuild of 3bb564b at eight threads gave the layout of
+9257597 again: the same final DEF hash, the same flow figures (-3.54 ps
+setup, +10.5 ps hold) and the same six slew pins.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change on top of the one above
+     - flow setup / hold (ps)
+     - sign-off setup / hold (ps)
+     - pins over 160 ps at SS
+     - IR drop VDD
+   * - base
+     - 3bb564b
+     - -3.54 / +10.5
+     - +2.4 / +9.8
+     - 6, worst 196.5 ps
+     - 0.486%
+   * - a2
+     - 72 nm pads on the memory bars, final extraction as sign-off's, clock
+       buffers on the VDD straps, slew rounds on the final global routes
+     - -4.35 / +10.6
+     - not run
+     - 7, worst 184.7 ps
+     - 0.37% (VSS 0.37%)
+   * - a3
+     - scan flops free to change drive and Vt
+     - +16.45 / +9.33
+     - +16.5 / +9.3
+     - 7, worst 186.3 ps
+     - not run
+   * - a4
+     - estimates from the extraction rules at every step
+     - +8.67 / +5.69
+     - +8.8 / +5.7
+     - 1, 168.8 ps
+     - not run
+   * - a5
+     - timing repair before the slew rounds, rounds until none is over
+     - +12.28 / +8.88
+     - +12.4 / +8.9
+     - 1, 161.8 ps
+     - see below
+
+Flow against sign-off (setup of the propagation filter)
+-------------------------------------------------------
+
+On the layout of 3bb564b the flow read -3.54 ps on
+``depth_2_q[52]`` to ``product_low_q[3][14]`` and sign-off +4.8 ps on the same
+path. Timing the same database with the same libraries and SDC in the layout
+tool, once with each parasitics file, separated the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - slack of the path
+   * - the flow's own extraction (6_final.spef)
+     - -3.54 ps
+   * - sign-off's SS extraction
+     - +4.60 ps
+   * - openroad's extractor, cut resistance left at zero
+     - +6.49 ps
+
+The layout tool's extractor gives 2 to 10% more net capacitance than
+openroad's on the same routes (1.46 against 1.33 fF at the flop output,
+10.32 against 10.09 fF at ``_075925_``), and sign-off adds 17.2 ohm a cut on
+V1 to V3 and 11.8 ohm on V4 and V5. The finished layout is now extracted by
+openroad with the cut resistance of the platform's RC settings
+(``scripts/extract_final.tcl``). Its SPEF is the same file as sign-off's SS
+parasitics, byte for byte but the date, and the final report, flat timing
+and the engine views read it. From a3 on, the flow and sign-off agree within
+0.2 ps.
+
+Setup at its cause
+------------------
+
+With the agreement in place, the a2 layout read -4.35 ps, on a different
+path: ``u_splat.bank_write_slot[2]`` fans out through a 13-inverter tree to
+the write data of every bank, and starts on an SDFHx1 RVT flop at 107 ps
+clock to output. The filter path of the base also starts on an SDFHx1 RVT
+flop (101 ps). Every scan flop was barred from repair by the layout steps'
+cell list (``SDF*``), so no repair could change a launch flop's drive or Vt.
+The list now bars only the falling-edge SDFL and the x4 drive, as for the
+plain flops, and a3 met setup by 16.5 ps at sign-off.
+
+Slew at its cause
+-----------------
+
+The six pins of the base were on nets between the bank logic in the macro
+channels (x = 63 to 75 um and 108 to 121 um) and the logic east of them, at
+the height where the two rows of banks meet. The global router's own guides
+already took them round the congestion at the bank pins (up to 132% of what
+detailed routing can fill near (120.8, 45) um), at two to four times their
+direct length, after the repair at global routing had buffered them for their
+first routes. Two causes were found and fixed:
+
+- Each incremental global route after a repair took some repaired nets round
+  the congestion again. A step after global routing
+  (``flow/common/route_grt_post.tcl``) repairs timing first and then repeats
+  slew repair on the final guides until no pin is over the limit.
+- The estimates before extraction came from the platform's layer figures
+  alone. With the extraction rules read at every step, the same rounds see
+  the nets as extraction will: a4 had one pin over the limit where a3 had
+  seven.
+
+IR drop at its cause
+--------------------
+
+The drop check of the base put its worst VDD node at the clock root
+``clkbuf_0_core_clk`` (155.7, 64.5 um), at the west end of a rail segment in
+a macro channel, about a micron along an 18 nm M2 rail from the nearest via
+stack; the next worst were the SRAM branch buffers at the same kind of spot.
+After the tree is built, each clock buffer within 2 um of a VDD strap's
+centre line is now moved onto it before legalization
+(``flow/dpe_engine/cts_post.tcl``). The worst drop fell from 0.486% to 0.37%
+on both rails in a2.
+
+Memory bar vias
+---------------
+
+The grid sized each via onto a memory's 96 nm M4 supply bar to the bar, so
+its M4 pad was 96 nm tall, an even multiple of the 24 nm M4 width (M4.W.3).
+The memories' own layouts are empty, so the pad stands alone in the GDS. A
+step after the grid (``flow/dpe_engine/pdn_post.tcl``) replaces each of the
+12,567 such vias by one with a 72 nm pad and one row of cuts, inside the bar.
