@@ -34,10 +34,13 @@ endef
 # Layout flow
 # laypnr's tree builder takes limits on skew and slew of its own, which the
 # level's settings give as CTS_MAX_SKEW and CTS_MAX_SLEW (ps).
+# Every step's estimates follow the extraction rules (parasitics.tcl).
 # $(1) level, $(2) netlist, $(3) SDC, $(4) work folder, then the flow's
 # targets and variables
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	'CTS_TOOL_ARGS=-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)' \
+	LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl \
+	EXTRACT_EXE=$(EXTRACT_EXE) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(4) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
@@ -62,11 +65,25 @@ define run_export
 	cp build/$(1)/final_flow/results/asap7/*/base/6_final.gds build/$(1)/$(1).gds
 endef
 
+# Extraction of the finished layout
+# Sign-off extracts with openroad's extractor and the kit's cut resistance.
+# laypnr's own extraction gave 2 to 10% more net capacitance on the same
+# routes, so the final parasitics, and the summary, flat timing and views that
+# read them, come from openroad, which reads the layout as DEF.
+EXTRACT_EXE := openroad
+
+# $(1) level, $(2) netlist, $(3) SDC
+define run_extraction
+	@echo "== extraction of $(1)"
+	$(call flow_make,$(1),$(2),$(3),build/$(1)/final_flow) run RUN_SCRIPT=$(CURDIR)/scripts/extract_final.tcl RUN_LOG_NAME_STEM=extract_final OPENROAD_EXE=$(EXTRACT_EXE) 2>&1 | tee build/$(1)/extract.log
+endef
+
 # $(1) level, $(2) netlist, $(3) SDC
 define run_final
 	@echo "== route and finish of $(1)"
 	rm -rf build/$(1)/final_flow
 	$(call flow_make,$(1),$(2),$(3),build/$(1)/final_flow) finish 2>&1 | tee build/$(1)/final.log
+	$(call run_extraction,$(1),$(2),$(3))
 	$(call run_export,$(1),$(2),$(3))
 endef
 
@@ -91,6 +108,7 @@ endef
 define run_finish
 	@echo "== finish of $(1)"
 	$(call flow_make,$(1),$(2),$(3),build/$(1)/final_flow) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds 2>&1 | tee -a build/$(1)/final.log
+	$(call run_extraction,$(1),$(2),$(3))
 	$(call run_export,$(1),$(2),$(3))
 endef
 
@@ -109,8 +127,24 @@ define run_abstract
 	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=fast 2>&1 | tee build/$(1)/abstract_fast.log
 	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=typical \
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee build/$(1)/abstract_typical.log
+	$(if $(filter 6_final,$(5)),$(call run_boundary_insertion,$(1),$(2),$(3),$(4)))
 	cp $(4)/results/asap7/*/base/$(1).lef $(4)/results/asap7/*/base/$(1)_slow.lib \
 		$(4)/results/asap7/*/base/$(1)_fast.lib $(4)/results/asap7/*/base/$(1)_typical.lib $(6)/
+endef
+
+# Clock-tree path of a routed block's views
+# Each corner's session finds the mean insertion of the registers on the
+# block's port paths, and the view's clock-tree path is set to it, so that a
+# tree above balances the block's port registers against its own.
+# $(1) level, $(2) netlist, $(3) SDC, $(4) work folder
+define run_boundary_insertion
+	$(call flow_make,$(1),$(2),$(3),$(4)) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_slow CORNERS=slow 2>&1 | tee build/$(1)/boundary_slow.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_fast CORNERS=fast 2>&1 | tee build/$(1)/boundary_fast.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_typical CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee build/$(1)/boundary_typical.log
+	for corner in slow fast typical; do \
+		python3 scripts/clock_tree_path.py $(4)/results/asap7/$(1)/base/$(1)_$$corner.lib core_clk $(4)/results/asap7/$(1)/base/boundary_insertion_$$corner.txt; \
+	done
 endef
 
 # Equivalence of a netlist with the RTL
