@@ -692,9 +692,7 @@ register stages beside each engine's pins, and NoC stages 1, 2 and 3 at its
 west end, middle and east end. The NoC input is on the west edge and the
 output on the east edge, both inside the spine. The streams, AXI4-Lite,
 ``irq``, ``axil_clk_out``, the clocks, resets and scan ports are on the north
-edge above the middle engine. Their signal nets cross the north middle
-engine on M7, about 150 um, where no buffer can stand, so they are routed at
-three times the M7 width.
+edge above the middle engine.
 
 Clock trees
 -----------

@@ -77,7 +77,7 @@ export HOLD_MEND_BUFFER = BUFx2_ASAP7_75t_R
 export REPAIR_SLEW_MARGIN = 31
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_post.tcl
 
 # Repair after routing

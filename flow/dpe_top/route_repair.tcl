@@ -102,11 +102,10 @@ proc layout_snapshot {} {
 # engine, where no repeater can stand. Pins that fall on an M7 strap are led
 # down the nearest free track, next to another port's wire, and such a pair
 # couples enough to break the slew limit. Each port wire over the slew aim
-# gets two free tracks on either side, at the three-fold width that every
-# north port wire has from global routing on, and is routed again in the
-# first round. The spacing is kept off the other port wires, because spacing
-# them all sent some of them round the straps and made them longer.
-create_ndr -name port_spacing -width {M7 0.096} -spacing {M7 *3}
+# gets two free tracks on either side and is routed again in the first round.
+# The rule is kept off the other port wires, because spacing them all sent
+# some of them round the straps and made them longer.
+create_ndr -name port_spacing -spacing {M7 *3}
 set aim [expr {160.0 * (1 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
 set die [$block getDieArea]
 set port_nets {}
