@@ -41,4 +41,4 @@ flat-ir:
 			|| { tail -20 $(FLAT_IR_DIR)/$$net.log; exit 1; }; \
 		grep -E '^flat-ir|PSM|Worstcase IR' $(FLAT_IR_DIR)/$$net.log; \
 	done
-	python3 scripts/flat_ir.py report --out $(FLAT_IR_DIR)
+	python3 scripts/flat_ir.py report --out $(FLAT_IR_DIR) --supply $(FLAT_IR_SUPPLY)

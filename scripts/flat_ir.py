@@ -463,8 +463,10 @@ def report(args):
         log = read_log(out / f"{net}.log")
         if abs(log["power_w"] - total_w) > 0.01 * total_w:
             fail(f"{net}: the solver counted {log['power_w']:.4g} W of the {total_w:.4g} W that was set")
-        supply = log["supply_v"]
         ground = net in args.ground
+        if not ground and abs(log["supply_v"] - args.supply) > 1e-6:
+            fail(f"{net}: the solver took {log['supply_v']} V, not {args.supply} V")
+        supply = args.supply
         worst = {"top": (0.0, None), "total": (0.0, None)}
         engines = {}
         seen = 0
@@ -509,7 +511,7 @@ def report(args):
         def pct(volts, base=supply):
             return 100.0 * volts / base
 
-        say(f"== {net} (supply {supply} V, {log['power_w'] * 1000:.1f} mW)")
+        say(f"== {net} ({log['power_w'] * 1000:.1f} mW at {supply} V)")
         say(f"{'engine':<10} {'entry drop, mV':>16} {'worst cell, mV':>15} {'over entry, mV':>15}  worst over its entry")
         engine_share = (0.0, None)
         pin_worst = (0.0, None)
@@ -579,6 +581,7 @@ def main():
     judge.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     judge.add_argument("--ground", nargs="+", default=["VSS"])
     judge.add_argument("--engine-prefix", default="u_engine")
+    judge.add_argument("--supply", type=float, required=True)
     judge.add_argument("--nominal", type=float, default=0.7)
     judge.add_argument("--total-limit", type=float, default=2.0)
     judge.add_argument("--engine-limit", type=float, default=0.4)
