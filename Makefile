@@ -11,6 +11,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include scripts/handoff.mk
+include scripts/flat_ir.mk
 
 ENGINE := build/dpe_engine
 TOP := build/dpe_top
@@ -233,7 +234,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/dpe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k xcheck scan-sim scan-proof check-targets flat-timing || status=1; \
+	$(MAKE) -k xcheck scan-sim scan-proof check-targets flat-timing flat-ir || status=1; \
 	exit $$status
 
 # Continuous integration
