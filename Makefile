@@ -13,6 +13,9 @@ include tools/tools.mk
 include scripts/handoff.mk
 include scripts/flat_ir.mk
 
+# Keep the build as the goal of a bare make
+.DEFAULT_GOAL := all
+
 ENGINE := build/dpe_engine
 TOP := build/dpe_top
 
