@@ -54,7 +54,13 @@ Trials
      - +12.28 / +8.88
      - +12.4 / +8.9
      - 1, 161.8 ps
-     - see below
+     - 0.37% (VSS 0.37%)
+   * - a6
+     - the rounds aim at 96 ps (a 40% margin) in place of 110 ps
+     - +12.66 / +10.20
+     - +12.7 / +10.2
+     - 1, 162.0 ps
+     - not run
 
 Flow against sign-off (setup of the propagation filter)
 -------------------------------------------------------
@@ -107,7 +113,8 @@ the height where the two rows of banks meet. The global router's own guides
 already took them round the congestion at the bank pins (up to 132% of what
 detailed routing can fill near (120.8, 45) um), at two to four times their
 direct length, after the repair at global routing had buffered them for their
-first routes. Two causes were found and fixed:
+first routes. Two causes were found and fixed, and two more attempts made on
+what was left:
 
 - Each incremental global route after a repair took some repaired nets round
   the congestion again. A step after global routing
@@ -117,6 +124,17 @@ first routes. Two causes were found and fixed:
   alone. With the extraction rules read at every step, the same rounds see
   the nets as extraction will: a4 had one pin over the limit where a3 had
   seven.
+- Timing repair runs before the slew rounds, and the rounds go on until no
+  pin is over the limit (a5), since the timing repair's own incremental route
+  had lengthened nets after the last round. One pin was left at 161.8 ps.
+- The rounds aim at 96 ps in place of 110 ps (a6). One pin was left at 162.0
+  ps, on another net of the same kind: ``_102921_/E`` in a5 and
+  ``_103814_/B`` in a6 are channel nets that detailed routing took 35 to 40%
+  beyond their global-route guides.
+
+The last pin stays open. The routed-layout ECO that the B0 revision runs
+(hold and slew to 110 ps on the routed database) is the step that can mend it
+without a new route of the whole engine.
 
 IR drop at its cause
 --------------------
@@ -138,3 +156,20 @@ its M4 pad was 96 nm tall, an even multiple of the 24 nm M4 width (M4.W.3).
 The memories' own layouts are empty, so the pad stands alone in the GDS. A
 step after the grid (``flow/dpe_engine/pdn_post.tcl``) replaces each of the
 12,567 such vias by one with a 72 nm pad and one row of cuts, inside the bar.
+
+The flow's own deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) was
+run on the whole engine GDS reduced to M2 to M6 and V2 to V5
+(``scripts/gds_layers.py``), because the full deck on all layers had not left
+its cell-layer rules after an hour on a shared machine. On the base engine it
+found 6 markers of M4.W.3 and 72 of M4.S.2, on a6 none of M4.W.3 and still 72
+of M4.S.2. The M4.S.2 markers stand at the memories' pin edges (x = 17.752 to
+17.776 um in bank 0): a strap that crosses the end of a bar got a via whose
+pad reaches the bar's end, 24 nm from the router's wire to the memory pin
+beside it, against 40 nm. ``pdn_post.tcl`` now drops those 549 vias, and
+each bar keeps its vias to the other straps. Both decks also list M4.S.5,
+M5.S.5, M4.S.3, M4.S.4 and V4.M5.AUX.2 markers (7,611 on a6), which the
+base layout had as well; the top's sign-off of 9257597 took those classes as
+a stock block's and failed only M4.W.3 and M4.S.2. The top's windows count
+many more M4.W.3 markers (15,097) than the engine's own layers show (6), and
+the reason was not found; the whole run below is the check.
+
