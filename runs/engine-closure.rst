@@ -167,7 +167,7 @@ of M4.S.2. The M4.S.2 markers stand at the memories' pin edges (x = 17.752 to
 pad reaches the bar's end, 24 nm from the router's wire to the memory pin
 beside it, against 40 nm. ``pdn_post.tcl`` now drops those 549 vias, and
 each bar keeps its vias to the other straps. Both decks also list M4.S.5,
-M5.S.5, M4.S.3, M4.S.4 and V4.M5.AUX.2 markers (7,611 on a6), which the
+M5.S.5, M4.S.3, M4.S.4 and V4.M5.AUX.2 markers (7,615 on a6), which the
 base layout had as well; the top's sign-off of 9257597 took those classes as
 a stock block's and failed only M4.W.3 and M4.S.2. The top's windows count
 many more M4.W.3 markers (15,097) than the engine's own layers show (6), and
