@@ -17,8 +17,6 @@ set m5 [$tech findLayer M5]
 
 set narrow_vias [dict create]
 set replaced 0
-set dropped 0
-set edge_clearance [expr {round(0.1 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -45,31 +43,6 @@ foreach net_name {VDD VSS} {
     foreach sbox $bar_vias {
       set via [$sbox getBlockVia]
       set name [$via getName]
-
-      # Drop a via at the end of a bar
-      # A strap that crosses the end of a bar gets a via whose pad reaches the
-      # bar's end, 24 nm from the router's wire to the memory pin beside it, and
-      # the kit's deck asks 40 nm between M4 line ends (M4.S.2). The bar keeps
-      # its vias to the other straps.
-      set box [$sbox getBox]
-      set at_edge 0
-      foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-          continue
-        }
-        set bounds [$inst getBBox]
-        if {[$box yMin] >= [$bounds yMin] && [$box yMax] <= [$bounds yMax] &&
-            [$box xMax] > [$bounds xMin] && [$box xMin] < [$bounds xMax] &&
-            ([$box xMin] < [$bounds xMin] + $edge_clearance || [$box xMax] > [$bounds xMax] - $edge_clearance)} {
-          set at_edge 1
-          break
-        }
-      }
-      if {$at_edge} {
-        odb::dbSBox_destroy $sbox
-        incr dropped
-        continue
-      }
 
       # Make the narrow via once for each grid via
       if {![dict exists $narrow_vias $name]} {
@@ -103,7 +76,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Power grid: $replaced memory bar vias narrowed to a 72 nm M4 pad, $dropped at the ends of bars dropped"
+puts "Power grid: $replaced memory bar vias narrowed to a 72 nm M4 pad"
 if {$replaced == 0} {
   error "Power grid: no memory bar via found"
 }
