@@ -165,8 +165,14 @@ found 6 markers of M4.W.3 and 72 of M4.S.2, on a6 none of M4.W.3 and still 72
 of M4.S.2. The M4.S.2 markers stand at the memories' pin edges (x = 17.752 to
 17.776 um in bank 0): a strap that crosses the end of a bar got a via whose
 pad reaches the bar's end, 24 nm from the router's wire to the memory pin
-beside it, against 40 nm. ``pdn_post.tcl`` now drops those 549 vias, and
-each bar keeps its vias to the other straps. Both decks also list M4.S.5,
+beside it, against 40 nm. Dropping those 549 vias in ``pdn_post.tcl`` was
+tried on 61111ac. Two eight-thread builds of that commit agreed exactly
+(setup -6.31 ps, hold +8.59 ps in the flow's report), and both missed setup on
+a new path (``u_splat.g_bank[7].captured[35]`` to
+``u_splat.g_slot[1].age1_word[48]``), where a6 had met it by 12.7 ps. The
+change moved the whole placement and route, and the engine's setup margin
+follows such moves by about 20 ps. The vias were kept, and M4.S.2 stays
+listed. Both decks also list M4.S.5,
 M5.S.5, M4.S.3, M4.S.4 and V4.M5.AUX.2 markers (7,615 on a6), which the
 base layout had as well; the top's sign-off of 9257597 took those classes as
 a stock block's and failed only M4.W.3 and M4.S.2. The top's windows count
