@@ -335,3 +335,4 @@ scan-proof: scan-proof-engine scan-proof-top
 
 scan-proof-engine scan-proof-top: scan-proof-%:
 	python3 scripts/scan_input_loads.py dpe_$* $(PROOF_ARGS)
+include eco/eco.mk

@@ -1,0 +1,104 @@
+# B0 revision by ECO
+
+ENGINE_B0 := build/dpe_engine_b0
+TOP_B0 := build/dpe_top_b0
+
+# Repair aims
+# Hold is repaired to 4 ps over the 10 ps uncertainty, and slew to 10% under
+# the 110 ps limit. Setup repair only wins back what the hold buffers took.
+ECO_SETTINGS := ECO_SLEW_LIMIT=110 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=2 ECO_MAX_MOVE=3
+
+# Repair options that only the layout tool knows
+ECO_TOOL_OPTIONS := tools/eco_options.tcl
+
+# Routed A0 database of a level
+a0_results = build/$(1)/final_flow/results/asap7/$(1)/base
+eco_results = $(2)/eco_flow/results/asap7/$(1)/base
+
+# ECO, fill, GDS and export of a level
+# The routed A0 database and its constraints are copied into the B0 work
+# folder, the ECO script writes the B0 route there, and the flow's own fill,
+# final report and GDS merge follow as in A0.
+# $(1) level, $(2) B0 folder, $(3) flow settings of the level
+define run_eco
+	@echo "== B0 ECO of $(1)"
+	rm -rf $(2)/eco_flow
+	mkdir -p $(call eco_results,$(1),$(2))
+	cp $(call a0_results,$(1))/5_2_route.odb $(call eco_results,$(1),$(2))/a0_route.odb
+	cp $(call a0_results,$(1))/5_1_grt.sdc $(call eco_results,$(1),$(2))/a0_route.sdc
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) $(ECO_SETTINGS) \
+		ECO_FUNC_SDC=$(CURDIR)/constraints/$(1)_b0.func.sdc ECO_SHIFT_SDC=$(CURDIR)/constraints/$(1)_b0.shift.sdc \
+		ECO_TOOL_OPTIONS=$(CURDIR)/$(ECO_TOOL_OPTIONS) ECO_TIMING_SETTINGS=$(CURDIR)/$(TIMING_SETTINGS) \
+		run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco 2>&1 | tee $(2)/eco.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) \
+		do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds 2>&1 | tee -a $(2)/eco.log
+	EXPORT_DIR=$(CURDIR)/$(2) EXPORT_STAGE=6_final EXPORT_NAME=final \
+		$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/export_layout.tcl RUN_LOG_NAME_STEM=export_final 2>&1 | tee $(2)/export.log
+	cp $(call eco_results,$(1),$(2))/6_final.gds $(2)/$(1).gds
+endef
+
+# Timing and layout views of the B0 engine
+# As for A0, each corner is written in a session of its own from the final
+# SDC without its driving cells.
+# $(1) level, $(2) B0 folder
+define run_eco_views
+	@echo "== views of $(1) B0"
+	sed -i '/^set_driving_cell/d' $(call eco_results,$(1),$(2))/6_final.sdc
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow 2>&1 | tee $(2)/abstract_slow.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast 2>&1 | tee $(2)/abstract_fast.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee $(2)/abstract_typical.log
+	cp $(call eco_results,$(1),$(2))/$(1).lef $(call eco_results,$(1),$(2))/$(1)_slow.lib \
+		$(call eco_results,$(1),$(2))/$(1)_fast.lib $(call eco_results,$(1),$(2))/$(1)_typical.lib $(2)/
+endef
+
+ECO_SCRIPTS := eco/eco.tcl $(ECO_TOOL_OPTIONS) $(TIMING_SETTINGS) scripts/export_layout.tcl
+
+.PHONY: eco eco-engine eco-top
+eco: eco-engine eco-top
+
+# Engine
+eco-engine: $(ENGINE_B0)/final.def
+
+$(ENGINE_B0)/eco.inputs: $(ENGINE)/final.def FORCE
+	$(call record_inputs,$(call a0_results,dpe_engine)/5_2_route.odb $(call a0_results,dpe_engine)/5_1_grt.sdc $(ECO_SCRIPTS) constraints/dpe_engine_b0.func.sdc constraints/dpe_engine_b0.shift.sdc $(wildcard flow/dpe_engine/* flow/common/*),$(ECO_SETTINGS) $(FLOW_DONT_USE))
+
+$(ENGINE_B0)/final.def: $(ENGINE_B0)/eco.inputs
+	$(call run_eco,dpe_engine,$(ENGINE_B0),ECO_KEPT_MACROS="fakeram* fakeregfile*")
+	python3 scripts/gds_pin_metal.py $(ENGINE_B0)/dpe_engine.gds
+	$(call run_eco_views,dpe_engine,$(ENGINE_B0))
+
+# Top, on the B0 engine views
+eco-top: $(TOP_B0)/final.def
+
+$(TOP_B0)/eco.inputs: $(TOP)/final.def $(ENGINE_B0)/final.def FORCE
+	$(call record_inputs,$(call a0_results,dpe_top)/5_2_route.odb $(call a0_results,dpe_top)/5_1_grt.sdc $(ECO_SCRIPTS) constraints/dpe_top_b0.func.sdc constraints/dpe_top_b0.shift.sdc $(wildcard flow/dpe_top/* flow/common/*) $(ENGINE_B0)/dpe_engine.lef $(ENGINE_B0)/dpe_engine_slow.lib $(ENGINE_B0)/dpe_engine_fast.lib $(ENGINE_B0)/dpe_engine.gds,$(ECO_SETTINGS) $(FLOW_DONT_USE))
+
+$(TOP_B0)/final.def: $(TOP_B0)/eco.inputs
+	$(call run_eco,dpe_top,$(TOP_B0),ENGINE_VIEWS=$(CURDIR)/$(ENGINE_B0) ECO_KEPT_MACROS=)
+
+# Limits that sign-off does not measure
+# Each level's B0 layout is compared with its A0 layout.
+ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: eco-checks eco-checks-engine eco-checks-top
+eco-checks: eco-checks-engine eco-checks-top
+
+eco-checks-engine eco-checks-top: eco-checks-%:
+	python3 scripts/eco_changes.py build/dpe_$*/final.def build/dpe_$*_b0/final.def --lef $(ECO_LEFS)
+
+# Equivalence of B0 with the frozen A0 netlist
+.PHONY: equiv-eco equiv-eco-engine equiv-eco-top
+equiv-eco: equiv-eco-engine equiv-eco-top
+
+equiv-eco-engine:
+	printf '%s\n' $(ENGINE)/final.v > $(ENGINE_B0)/frozen.f
+	$(call run_equivalence,dpe_engine,$(ENGINE_B0)/frozen.f,$(ENGINE_B0)/final.v,$(ENGINE_B0)/equiv,core_clk,,$(ENGINE)/synth/stages)
+
+equiv-eco-top:
+	printf '%s\n' $(TOP)/final.v > $(TOP_B0)/frozen.f
+	$(call run_equivalence,dpe_top,$(TOP_B0)/frozen.f,$(TOP_B0)/final.v,$(TOP_B0)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n,x_any,$(ENGINE_B0)/dpe_engine_slow.lib)
