@@ -5,8 +5,11 @@ TOP_B0 := build/dpe_top_b0
 
 # Repair aims
 # Hold is repaired to 4 ps over the 10 ps uncertainty, and slew to 10% under
-# the 110 ps limit. Setup repair only wins back what the hold buffers took.
-ECO_SETTINGS := ECO_SLEW_LIMIT=110 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=2 ECO_MAX_MOVE=3
+# the 110 ps limit. Setup is repaired toward 20 ps, because the first route
+# of the engine's slew buffers cost 35 ps against the repair's estimate. One
+# round only: a second round on the engine added 1,015 setup buffers and
+# left the router with about 200 violations after 12 minutes.
+ECO_SETTINGS := ECO_SLEW_LIMIT=110 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=20 ECO_ROUNDS=1 ECO_MAX_MOVE=3
 
 # Repair options that only the layout tool knows
 ECO_TOOL_OPTIONS := tools/eco_options.tcl
@@ -92,13 +95,15 @@ eco-checks-engine eco-checks-top: eco-checks-%:
 	python3 scripts/eco_changes.py build/dpe_$*/final.def build/dpe_$*_b0/final.def --lef $(ECO_LEFS)
 
 # Equivalence of B0 with the frozen A0 netlist
+# Both sides are the final reports' netlists, which leave out the fill, tap
+# and decap cells that have no Liberty model for the reference.
 .PHONY: equiv-eco equiv-eco-engine equiv-eco-top
 equiv-eco: equiv-eco-engine equiv-eco-top
 
 equiv-eco-engine:
-	printf '%s\n' $(ENGINE)/final.v > $(ENGINE_B0)/frozen.f
-	$(call run_equivalence,dpe_engine,$(ENGINE_B0)/frozen.f,$(ENGINE_B0)/final.v,$(ENGINE_B0)/equiv,core_clk,,$(ENGINE)/synth/stages)
+	printf '%s\n' $(call a0_results,dpe_engine)/6_final.v > $(ENGINE_B0)/frozen.f
+	$(call run_equivalence,dpe_engine,$(ENGINE_B0)/frozen.f,$(call eco_results,dpe_engine,$(ENGINE_B0))/6_final.v,$(ENGINE_B0)/equiv,core_clk,,$(ENGINE)/synth/stages)
 
 equiv-eco-top:
-	printf '%s\n' $(TOP)/final.v > $(TOP_B0)/frozen.f
-	$(call run_equivalence,dpe_top,$(TOP_B0)/frozen.f,$(TOP_B0)/final.v,$(TOP_B0)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n,x_any,$(ENGINE_B0)/dpe_engine_slow.lib)
+	printf '%s\n' $(call a0_results,dpe_top)/6_final.v > $(TOP_B0)/frozen.f
+	$(call run_equivalence,dpe_top,$(TOP_B0)/frozen.f,$(call eco_results,dpe_top,$(TOP_B0))/6_final.v,$(TOP_B0)/equiv,core_clk noc_clk,dpe_engine,$(TOP)/synth/stages,core_rst_n axil_rst_n noc_rst_n,x_any,$(ENGINE_B0)/dpe_engine_slow.lib)
