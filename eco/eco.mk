@@ -5,11 +5,11 @@ TOP_B0 := build/dpe_top_b0
 
 # Repair aims
 # Hold is repaired to 4 ps over the 10 ps uncertainty, and slew to 10% under
-# the 110 ps limit. Setup is repaired toward 20 ps, because the first route
-# of the engine's slew buffers cost 35 ps against the repair's estimate. One
-# round only: a second round on the engine added 1,015 setup buffers and
-# left the router with about 200 violations after 12 minutes.
-ECO_SETTINGS := ECO_SLEW_LIMIT=110 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=20 ECO_ROUNDS=1 ECO_MAX_MOVE=3
+# the 110 ps limit. Setup repair only wins back what the other repairs took,
+# on estimated wires. One round only: on the engine a second round added
+# 1,015 setup buffers and left the router with about 200 violations after 12
+# minutes, and a setup aim of 20 ps changed 2,760 cells and 19,119 nets.
+ECO_SETTINGS := ECO_SLEW_LIMIT=110 ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=1 ECO_MAX_MOVE=3
 
 # Repair options that only the layout tool knows
 ECO_TOOL_OPTIONS := tools/eco_options.tcl
