@@ -266,6 +266,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
+# Recover setup by threshold voltage on the routed wires
+# A cell of another threshold voltage has the same footprint and pins, so
+# the route stands as it is. Buffers and sizes on estimated wires left the
+# engine 35 ps short once routed.
+if {$::setup_slack < 0} {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -verbose
+  orfs_write_db $results/5_2_route.odb
+  report_figures "threshold swap"
+}
+
 # Report what is left
 report_checks -path_delay min -group_path_count 5
 report_checks -path_delay max -group_path_count 5
