@@ -1,0 +1,247 @@
+B0 hold and slew ECO
+====================
+
+B0 is A0 after one ECO on each level's routed database, for a hold
+uncertainty of 10 ps and a slew limit of 110 ps on data nets. The stage is
+``eco/eco.tcl``, run by ``make eco-engine`` and ``make eco-top``
+(``eco/eco.mk``), with the constraints ``constraints/*_b0.*.sdc`` and the
+sign-off configurations ``signoff/dpe_engine_b0.toml`` and
+``signoff/dpe_top_b0.toml``. This record gives the misses of A0 under the B0
+constraints, what the stage changes, and the figures after it against each
+ECO limit. Every run here started from the routed A0 build of 3bb564b
+(``make final-engine final-top``).
+
+Misses before
+-------------
+
+Sign-off of the A0 engine under the B0 configuration (commit cbaf929)::
+
+    signoff run signoff/dpe_engine_b0.toml --only slack,electrical -D layout=build/dpe_engine -j 4 --out build/signoff-b0-engine-before
+
+    fail slew/func/SS: 238 pins over; worst _103258_/B 0.1965 ns (at most 0.11), _103218_/B 0.1965 ns (at most 0.11)
+    fail slew/func/TT: 40 pins over; worst _103258_/B 0.1916 ns (at most 0.11), _103218_/B 0.1915 ns (at most 0.11)
+    fail slew/func/FF: 24 pins over; worst _103258_/B 0.1901 ns (at most 0.11), _103218_/B 0.19 ns (at most 0.11)
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.7407 setup_slack_ns=0.002433 hold_slack_ns=0.004788
+
+The shift mode reads the same slew counts. Hold passes at sign-off with the
+10 ps uncertainty, because A0 was already repaired to a 10 ps hold margin.
+The top was not run through sign-off before the ECO, since its timing check
+needs over 20 GB and other sign-off runs held the memory then. The stage's
+own timing of the A0 layouts, with the B0 constraints in both modes at both
+corners, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup
+     - hold
+     - hold ends under 0
+     - pins over 110 ps
+   * - dpe_engine
+     - -3.2 ps
+     - -3.0 ps
+     - 2
+     - 308
+   * - dpe_top
+     - +17.1 ps
+     - +11.3 ps
+     - 0
+     - 93
+
+The engine's two hold ends are the port paths ``dist_data[12]`` and
+``dist_data[17]`` into ``u_ingress.link_data_q`` at FF, which sign-off reads
+as met. Its -3.2 ps setup is the A0 flow's own figure (-3.5 ps in
+``final_summary.txt``), on the filter path that sign-off reads at +2.4 ps.
+The stage counts slew with ``scan_mode`` released, as sign-off does.
+
+What the stage does
+-------------------
+
+The stage copies the routed A0 database (``5_2_route.odb``) and its
+constraints into ``build/LEVEL_b0/eco_flow`` and times it in both modes at
+both corners on the extracted wires. It keeps the clock nets and their
+drivers, the flip-flops and the macros from every change, and in the engine
+also the nets of the memory pins and their drivers. It then repairs slew
+toward 99 ps, pads the hold ends under 4 ps, and sizes back setup that the
+other repairs took. New and resized cells are placed with every other cell
+locked and at most 3 um of travel, and only the nets whose pins changed lose
+their wires and are routed again. Where setup still misses on the routed
+wires, cells are swapped to another threshold voltage, which keeps their
+footprint and the route. The flow's fill, final report and GDS merge follow
+as in A0, then the export and, for the engine, its three timing views.
+
+The kept build is of 131a0e2 (``make eco-engine``, then ``make eco-top``).
+On the engine the repairs inserted 295 slew buffers and 6 hold buffers,
+resized 241 cells before routing and swapped 15 afterwards, and the router
+closed the route in about six minutes with no violation left. The stage's own
+setup went from -35.2 ps after the route to -9.9 ps after the swaps. On the
+top the repairs inserted 439 slew buffers and resized 303 cells, and added no
+hold buffer, since no end was under the margin.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine trial
+     - result
+   * - hold repair padding every end under the margin
+     - 1,135 hold buffers for 22 ends; two M6 shorts left at the pin edge
+       of a 256x64 memory after three router calls
+   * - memory pin nets free, two rounds
+     - 310 cells in round 1; the router left one M6 marker at the same
+       memory edge after three more calls, so the layout could not be
+       extracted
+   * - memory pin nets kept, two rounds
+     - round 1 clean: setup -35.2 ps, hold +3.1 ps, 96 pins over 110 ps;
+       round 2 added 1,117 cells (1,015 setup buffers) and the router still
+       had about 200 violations after 12 minutes, so it was stopped
+   * - setup aim of 20 ps, one round
+     - 2,760 cells added and 19,119 nets touched before routing; stopped
+   * - setup aim of 0, one round (4b75dc8)
+     - sign-off setup -25.6 ps at SS on 25 ends, 78 pins over 110 ps
+   * - as 4b75dc8, with threshold swaps after the route (131a0e2)
+     - kept; figures below
+
+Figures after
+-------------
+
+The ECO limits, from ``make eco-checks`` on the builds of 131a0e2, engine
+first::
+
+    PASS largest_move: 1.080 um at load_slew17298 over 79769 kept cells, 193 resized, against 3.0 um
+    PASS added_cells: 301 added and 0 removed of 79769 cells, 0.38% against 4.0%
+    PASS hold_share: 2710 hold buffers, 217.9 of 11989.6 um2 of cell area, 1.82% against 7.0%
+
+    PASS largest_move: 1.620 um at _059456_ over 100066 kept cells, 283 resized, against 3.0 um
+    PASS added_cells: 439 added and 0 removed of 100066 cells, 0.44% against 4.0%
+    PASS hold_share: 10345 hold buffers, 829.2 of 17694.9 um2 of cell area, 4.69% against 7.0%
+
+Cells are counted without taps, fill and decaps, and a move is the change of
+a cell's origin along x plus along y.
+
+Sign-off of the B0 engine (the same build, made as
+``make eco-engine ENGINE_B0=build/dpe_engine_b0_swap`` and then moved to
+``build/dpe_engine_b0``)::
+
+    signoff run signoff/dpe_engine_b0.toml --only slack,electrical,frozen,equiv -D layout=build/dpe_engine_b0_swap -j 4 --out build/signoff-b0-engine-swap
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 75 pins over; worst _072738_/C2 0.203 ns (at most 0.11), load_slew23693/Y 0.184 ns (at most 0.11)
+            fail slew/func/TT: 24 pins over; worst _090873_/A3 0.1452 ns (at most 0.11), _090873_/A2 0.1452 ns (at most 0.11)
+            fail slew/func/FF: 15 pins over; worst _090873_/A3 0.1375 ns (at most 0.11), _090873_/A2 0.1374 ns (at most 0.11)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.001378 ns (at least 0), u_splat.bank_write_slot[2]$_DFF_P_/QN to u_tile_store.g_set[1].g_bank[2].u_bank.u_macro/wd_in[2]; 1 of 30924 endpoints miss, by 0.001378 ns in all
+    figures: period_ns=0.7407 setup_slack_ns=-0.001378 hold_slack_ns=0.004995
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine figure (sign-off)
+     - A0 under B0
+     - 4b75dc8
+     - 131a0e2
+     - limit
+   * - setup at SS, func
+     - +2.4 ps
+     - -25.6 ps
+     - -1.4 ps
+     - 0
+   * - hold at FF
+     - +4.8 ps
+     - +5.0 ps
+     - +5.0 ps
+     - 0 (10 ps uncertainty)
+   * - pins over 110 ps at SS
+     - 238
+     - 78
+     - 75
+     - 0
+   * - worst slew at SS
+     - 196.5 ps
+     - 203.0 ps
+     - 203.0 ps
+     - 110 ps
+   * - cells added, resized, moved
+     - -
+     - 301, 178, 18
+     - 301, 193, 18
+     - under 4%, 3 um
+   * - nets routed again
+     - -
+     - 3,668
+     - 3,668
+     - -
+
+Shift mode passes setup by over 1.5 ns at every corner, and its hold equals
+the functional mode's.
+
+Cause of the engine's misses
+----------------------------
+
+The setup misses run through the new slew buffers. The write data of the
+256x64 memories reach the memory band on nets of about 20 fF, and the slew
+repair split them with ``load_slew23873`` (BUFx4f), ``load_slew23785``
+(BUFx2, 75 ps at SS) and ``load_slew23786`` (BUFx4f). The setup repair ran on
+estimated wires for the nets that had lost theirs, met 0 there, and the
+routed wires then read 35 ps worse in the stage's own timing. The driver of
+each memory pin net is kept as in A0, so the repair could not size the last
+gate of these paths. The threshold swaps took the sign-off miss from 25.6 ps
+on 25 ends to 1.4 ps on one, whose path is a chain of RVT inverters
+(``rebuffer2283`` to ``rebuffer2308``) that the swap left as they were.
+
+The slew left over is on long nets of the same band, which the router takes
+round the M5 straps, as in runs/engine-slew.rst. The worst pin,
+``_072738_/C2`` at 203 ps, is a new miss of the ECO's own route.
+
+Top
+---
+
+The top's ECO ran on the B0 engine views of 131a0e2. Sign-off::
+
+    signoff run signoff/dpe_top_b0.toml --only slack,electrical,frozen,equiv -j 4 --out build/signoff-b0-top-try
+
+TOP_SIGNOFF
+
+Checks of the limits
+--------------------
+
+``scripts/eco_changes.py`` measures the three limits that sign-off does not.
+On the layout pair in ``tests/cases`` (``eco_start.def`` and ``eco_bad.def``:
+one cell moved 4.1 um, two cells added to ten, both hold buffers) every check
+fails, with exit code 1::
+
+    FAIL largest_move: 4.104 um at _003_ over 10 kept cells, 0 resized, against 3.0 um
+    FAIL added_cells: 2 added and 0 removed of 10 cells, 20.00% against 4.0%
+    FAIL hold_share: 2 hold buffers, 0.2 of 1.1 um2 of cell area, 18.92% against 7.0%
+
+A missing layout (``make eco-checks-top`` before the top's ECO had run) and
+a copy of ``eco_start.def`` cut off after 600 bytes both end with exit code
+1::
+
+    FAIL eco changes: [Errno 2] No such file or directory: 'build/dpe_top_b0/final.def'
+    FAIL eco changes: cut.def: no complete COMPONENTS section
+
+Equivalence
+-----------
+
+``make equiv-eco-engine`` and ``make equiv-eco-top`` prove each B0 netlist
+equal to the A0 netlist of the same level, both taken from the final
+reports, without fill. On the builds of 131a0e2 both ended with
+``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0 and the scan
+outputs left out, as in ``make equiv``.
+
+Not checked
+-----------
+
+Only the sign-off checks named above were run on B0. DRC, LVS, antennas,
+routing, IR drop, the clock checks and the rest of a whole sign-off were not,
+nor the scan shift simulation, the scan input proof, flat timing or the
+target checks on the B0 layouts. The B0 SDCs set the 110 ps limit on every
+net, clock nets and the forwarded clock port ``axil_clk_out`` included, where
+the requirement names data nets only.
