@@ -206,7 +206,53 @@ The top's ECO ran on the B0 engine views of 131a0e2. Sign-off::
 
     signoff run signoff/dpe_top_b0.toml --only slack,electrical,frozen,equiv -j 4 --out build/signoff-b0-top-try
 
-TOP_SIGNOFF
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 114 pins over; worst load_slew47118/A 0.1641 ns (at most 0.11), rebuffer48917/A 0.1578 ns (at most 0.11)
+            fail slew/func/TT: 20 pins over; worst m_axis_tuser[6] 0.1354 ns (at most 0.11), m_axis_tdata[17] 0.1346 ns (at most 0.11)
+            fail slew/func/FF: 13 pins over; worst m_axis_tuser[6] 0.1332 ns (at most 0.11), m_axis_tdata[17] 0.1325 ns (at most 0.11)
+    FAIL  slack        35 of 36 items passed
+            fail min_period/func/SS: -0.029206 ns (at least 0), u_engine0/core_clk; 6 of 6 endpoints miss, by 0.1752 ns in all
+    figures: period_ns=0.7407 setup_slack_ns=0.002469 hold_slack_ns=0.009707
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - A0 under B0 (stage's timing)
+     - B0 (stage's timing)
+     - B0 (sign-off)
+     - limit
+   * - setup at SS, func
+     - +17.1 ps
+     - +0.1 ps
+     - +2.5 ps
+     - 0
+   * - hold at FF
+     - +11.3 ps
+     - +11.3 ps
+     - +9.7 ps
+     - 0 (10 ps uncertainty)
+   * - pins over 110 ps at SS
+     - 93
+     - 45
+     - 114
+     - 0
+   * - cells added, resized, moved
+     - -
+     - 439, 283, 33
+     - 439, 283, 33
+     - under 4%, 3 um
+
+The top's own setup and hold are met in both modes at every corner. The
+``min_period`` miss is the engine view's, which carries the B0 engine's flow
+figure, as the A0 view carries the A0 engine's -3.5 ps. The worst slew pins
+are the north port wires over the north engine, where no repeater can stand
+(runs/top-route-repair.rst), and the loads behind them. Sign-off counts 114
+pins where the stage counted 45, and the difference was not traced. The same
+top ECO on the engine views of 4b75dc8 gave the same counts and slacks, with
+``min_period`` at -35.5 ps.
 
 Checks of the limits
 --------------------
