@@ -230,14 +230,31 @@ cases:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-a0 signoff-b0
 signoff:
+	@status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
+
+# A0, the frozen design
+signoff-a0:
 	$(MAKE) final-engine
 	$(MAKE) final-top
 	@status=0; \
 	signoff run signoff/dpe_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k xcheck scan-sim scan-proof check-targets flat-timing flat-ir || status=1; \
+	exit $$status
+
+# B0, the hold-and-slew ECO of the routed A0 databases
+signoff-b0:
+	$(MAKE) eco-engine
+	$(MAKE) eco-top
+	@status=0; \
+	signoff run signoff/dpe_engine_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dpe_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-checks equiv-eco || status=1; \
 	exit $$status
 
 # Continuous integration
