@@ -35,6 +35,17 @@ if {[file exists $spef]} {
         read_spef -corner $corner $spef
     }
     set_propagated_clock [all_clocks]
+
+    # Read the level's constraints again
+    # The port delays follow the mean clock arrival as it stands when the
+    # SDC is read, and the stage's SDC holds the numbers of an earlier
+    # session, so the budgets are taken anew from the extracted clock, as
+    # sign-off takes them.
+    if {[info exists ::env(LEVEL_SDC_FILE)]} {
+        set ::clock_tree_built 1
+        read_sdc $::env(LEVEL_SDC_FILE)
+        set_propagated_clock [all_clocks]
+    }
 } else {
     estimate_parasitics -placement
 }
