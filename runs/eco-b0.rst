@@ -291,3 +291,26 @@ nor the scan shift simulation, the scan input proof, flat timing or the
 target checks on the B0 layouts. The B0 SDCs set the 110 ps limit on every
 net, clock nets and the forwarded clock port ``axil_clk_out`` included, where
 the requirement names data nets only.
+
+On the closed A0
+----------------
+
+``make eco-engine THREADS=6`` ran on a copy of the A0 build of f703ffd (the
+second build of runs/repeatability.rst), with the ECO of 6f5e519. Timed with
+the B0 constraints before the ECO, the engine read -0.9 ps of setup at SS,
++2.7 ps of hold at FF and 123 pins over 110 ps. One round added 181 cells to
+83,465, resized 122 and moved 4 (largest move 1.73 um), and detailed routing
+of the touched nets ended with no violation. After the threshold swap the
+stage's own timing read +1.8 ps of setup, +5.0 ps of hold and 20 pins over
+110 ps::
+
+    ECO threshold swap: setup 1.8 ps, hold 5.0 ps on 0 ends, 20 pins over 110 ps
+    ECO: 181 cells added to 83465, 122 resized, 4 moved, largest move 1.728 um
+    Error: eco.tcl, 318 ECO left unrouted nets
+
+The stage then stopped on its own route check, so no B0 database, GDS or
+view of the closed A0 was written. A diagnostic copy of the stage, run at
+four threads, listed 33 one-pin nets without a wire and no net of two or
+more pins without one, while the route check counted 330 and 334 nets on
+two runs; what the other nets lack was not traced. The top's ECO, which
+needs the engine's B0 views, was not run on the closed A0.

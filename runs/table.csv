@@ -52,3 +52,12 @@ route-19,dpe_top,signoff,5,,-46,,,,,,,,top-clock-trunk.rst
 route-20,dpe_top,signoff,17,,16,,,,,,,,top-clock-trunk.rst
 route-21,dpe_engine,signoff,2,0,10,,0,11961,14601,79748,14599,0.139,signoff-whole.rst
 route-21,dpe_top,signoff,17,0,16,,15143,17669,,100060,,0.171,signoff-whole.rst
+closure-base,dpe_engine,route,-3.5,,10.5,0,,,,,,,engine-closure.rst
+closure-a2,dpe_engine,route,-4.4,,10.6,0,,,,,,,engine-closure.rst
+closure-a3,dpe_engine,signoff,16.5,,9.3,0,,,,,,,engine-closure.rst
+closure-a4,dpe_engine,signoff,8.8,,5.7,0,,,,,,,engine-closure.rst
+closure-a5,dpe_engine,signoff,12.4,,8.9,0,,,,,,,engine-closure.rst
+closure-a6,dpe_engine,signoff,12.7,,10.2,0,,,,,,,engine-closure.rst
+closure-a4,dpe_top,route,-13.3,,10.6,0,,,,,,,top-closure.rst
+closure-a6,dpe_top,signoff,-119.8,,,0,,,,,,,top-closure.rst
+closure-61111ac,dpe_engine,route,-6.3,,8.6,0,,,,,,,repeatability.rst
