@@ -16,7 +16,9 @@ description (sections Top ports to Resets), and the behaviour behind them in
 the specification.
 
 Unless a row says otherwise, the figures below come from the routed build of
-commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The DEF of
+commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The outline
+and the pins have not moved since. The whole sign-off of commit f703ffd gives
+the figures of the last section. The DEF of
 both levels in that build has the same SHA-256 as the DEF that the whole
 sign-off run of commit 9257597 read (its ``report.json`` inputs), so the
 sign-off figures of that run describe this layout. The GDS files differ from
@@ -353,8 +355,10 @@ Nothing that you connect to moves between the revisions, so a floorplan made
 for A0 takes B0 without change. Replace every view of a level together,
 because the B0 netlist, SPEF and timing views hold the ECO's new cells.
 
-At commit 3bb564b the ECO has not been started, so no B0 view exists and
-``make views-b0`` stops at its first input.
+B0 has been built only from the A0 of commit 3bb564b, and the ECO of the
+closed A0 (commit f703ffd) stopped on its route check in the engine, so no
+B0 view of the closed A0 exists yet and ``make views-b0`` stops at its
+first input. The B0 figures are in the ECO record under runs/.
 
 Views and make targets
 ----------------------
@@ -412,7 +416,11 @@ The written views follow these rules:
 
 - The platform has one extraction model, which sign-off also reads at every
   corner, so there is one SPEF for each level, named after the extraction
-  corner ``nominal``.
+  corner ``nominal``. It is written by the layout tool's extractor, which
+  gives 2 to 10% more net capacitance than sign-off's. The build's own
+  ``6_final.spef`` in the level's flow results is sign-off's extraction of
+  the same layout, with the kit's cut resistance, and you should time the
+  block with that file.
 - Each SDC is the project's constraint file for that mode, read on the routed
   database with its extracted wires and written back. The port delays then
   name the register whose clock arrival lies nearest the mean at SS and FF
@@ -450,9 +458,11 @@ GDS, which differs from this build's in its date stamps::
 What is not signed off
 ----------------------
 
-At commit 3bb564b neither level is signed off, and the B0 ECO has not been
-started. The open items are those of signoff/pending, with figures from the
-whole sign-off of 9257597 unless a row says otherwise.
+Neither revision is signed off. The open items are the rows of
+signoff/pending. The A0 figures below come from the whole sign-off of commit
+f703ffd, and the B0 figures from the ECO trial on the A0 of 3bb564b, unless
+a row says otherwise. Note that the timing-view figures in the sections
+above were taken on the build of 3bb564b, before the engine met setup.
 
 .. list-table::
    :header-rows: 1
@@ -461,48 +471,25 @@ whole sign-off of 9257597 unless a row says otherwise.
      - figure
      - reason
    * - engine, slew
-     - 6 pins over 160 ps at SS, worst 196.5 ps
-     - the router took those nets round the wide M5 straps at up to three
-       times their direct length, and a repair on the routed engine did not
-       converge
-   * - engine, IR drop
-     - 0.49% on VDD against 0.4%
-     - the worst node is the clock root
-   * - engine flow's own slack
-     - -3.5 ps setup at SS
-     - sign-off reads +2.4 ps on the same layout, but the engine view takes
-       its minimum period from the flow's figure
-   * - top, slack
-     - minimum period -3.5 ps at ``u_engine0/core_clk``
-     - the engine view's figure above; setup (+16.7 ps) and hold (+16.1 ps)
-       are met
-   * - top, slew
-     - 2 pins over 160 ps, worst 182.0 ps at ``m_axis_tdata[63]``
-     - not yet repaired
-   * - top, port-register skew
-     - 41.5 ps against 37.0 ps at SS
-     - the clock trunk buffers spread the port registers
-   * - top, DRC
-     - 15,143 markers (M4.W.3 and M4.S.2)
-     - all at the engine's own M4 to M5 vias under the wide M5 straps, which
-       the engine's own DRC windows did not cover
-   * - top, IR drop
-     - 6.1% on VDD and 6.6% on VSS against 1.6%
-     - the check puts each engine's current on one line, as described under
-       Power, and no own analysis with the current spread over the engine
-       stands in for it yet
-   * - top, levels
-     - engine OPEN
-     - follows from the engine rows above
+     - 1 pin over 160 ps at SS, 162.0 ps
+     - a macro-channel net that detailed routing took about 40% beyond its
+       global-route guide
+   * - engine, clocks
+     - port-register skew 37.4 ps against 37.0 ps on 1 of 148 registers,
+       clock-pin slew 62.8 ps against 60 ps at TT on 1 pin
+     - the clock buffers were moved onto the supply straps to meet the IR
+       limit
+INTEGRATION_TOP_ROWS
    * - flat timing of the top with the engines
-     - core_clk balance 84.3 ps at SS and 50.1 ps at FF against 37.0 ps,
-       setup -3.4 ps inside the engines
-     - the engines' clock insertion and the top's registers are not balanced
-       in the flat view
-   * - placed top, CI step
-     - -0.4 ps setup with ideal clocks (``make ci`` of 9257597)
-     - the routed top's figure is the slack row above
+     - ``axil_clk_out`` more than 74.1 ps after the ``axil_clk`` registers;
+       shift-mode setup miss on ``scan_en``
+     - see the top's rows
+   * - B0, both levels
+     - engine setup -1.4 ps; 75 engine and 114 top pins over 110 ps; no B0
+       of the closed A0
+     - the ECO's own slew buffers on the memory write-data nets, and the
+       stage's route check on the closed A0
 
 The mutants that survive the benches are listed in the record of mutant
-survivors under runs/. They are within the sign-off bars but each still needs
-a better test.
+survivors under runs/. They are within the sign-off bars, and top survivor
+92 cannot be seen at the ports in zero-delay simulation.
