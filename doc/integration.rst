@@ -479,7 +479,26 @@ above were taken on the build of 3bb564b, before the engine met setup.
        clock-pin slew 62.8 ps against 60 ps at TT on 1 pin
      - the clock buffers were moved onto the supply straps to meet the IR
        limit
-INTEGRATION_TOP_ROWS
+   * - top, shift-mode setup
+     - -118.1 ps at SS from ``scan_en`` to ``u_engine0/scan_en``
+     - the spine's ``scan_en`` distribution is a long buffer chain that the
+       repairs build in functional mode, and none times it in shift mode
+   * - top, slew
+     - 4 pins over 160 ps at SS, worst 259.2 ps at ``axil_clk_out``
+     - north port nets and the forwarded clock, about 150 um over the north
+       middle engine, where no buffer can stand
+   * - top, DRC
+     - 46 markers of M4.S.2
+     - a memory bar via at a bar's end stands 24 nm from the router's wire
+       to the memory pin beside it
+   * - top, IR drop
+     - 6.11% VDD and 6.58% VSS against 1.6%; flat stand-in 4.20% VDD and
+       2.24% VSS against 2% (build of 3bb564b)
+     - the check's model of the engines, and in the flat view the strip
+       east of the last VDD bump column
+   * - top, levels
+     - engine FAIL
+     - follows from the engine rows above
    * - flat timing of the top with the engines
      - ``axil_clk_out`` more than 74.1 ps after the ``axil_clk`` registers;
        shift-mode setup miss on ``scan_en``

@@ -378,3 +378,92 @@ Both points lie inside engine 4, on the engine's M4 to M5 vias under the
 24 nm minimum width, and a ``VIA45_1_3`` pad stands 24 nm from an M4 wire.
 The engine's own DRC ran on 90 of its 450 windows and drew none of these
 vias. The merged-via markers of 5751c86 are gone.
+
+Run of f703ffd
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit f703ffd, beside the lock folder, so ``lock`` ran at both levels. At
+that commit the target built and signed off A0 alone; the B0 half was added
+to it afterwards (7b72011). The engine's build repeated the closure trial a6
+exactly (runs/repeatability.rst).
+
+The verdicts::
+
+    SIGNOFF FAIL dpe_engine (not signed off): 26 passed; failed: clocks;
+    open: electrical; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+    SIGNOFF FAIL dpe_top (not signed off): 23 passed; failed: clocks; open:
+    ir, drc, slack, electrical, levels; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Engine
+~~~~~~
+
+Setup +12.7 ps at SS and hold +10.2 ps at FF, in the flow's report as in
+sign-off. IR drop 0.37% on both rails, DRC, LVS, equivalence, the RTL check
+and the mutants pass. The misses::
+
+    fail slew/func/SS: 1 pins over; worst _103814_/B 0.162 ns (at most 0.16)
+    fail port_skew/func/SS/core_clk: 0.037418 ns (at most 0.037035),
+      u_propagate.g_bank[5].data_q[5]$_DFF_P_/CLK at 0.2627, mean 0.2253;
+      1 of 148 port registers over
+    fail slew/func/TT: 62.78 ps (at most 60),
+      u_splat.g_slot[0].age1_word[30]$_DFF_P_/CLK; 1 of 14599 pins over
+
+The two clock misses are new. They came with the clock buffers moved onto
+the VDD straps, which met the IR limit, and they were not listed before the
+run; signoff/pending now lists them.
+
+Top
+~~~
+
+Functional setup +20.8 ps at SS and hold +12.0 ps at FF, the engine view's
+min_period, port-register skew (31.6 ps against 37.0 ps, where 9257597 read
+41.5 ps), LVS, equivalence and the mutants pass. The clocks check failed on
+its pending row alone::
+
+    fail pending/*: nothing fails under the pending row dpe_top:clocks: remove the row
+
+The engine views now give the port registers' mean insertion as the
+clock-tree path (runs/top-closure.rst), and the port registers came within
+the window. The row is gone since. The misses::
+
+    fail setup/shift/SS: -0.1181 ns (at least 0), scan_en to u_engine0/scan_en;
+      2 of 83526 endpoints miss, by 0.2326 ns in all
+    fail slew/func/SS: 4 pins over; worst axil_clk_out 0.2592 ns (at most 0.16),
+      load_slew25926/A 0.187 ns (at most 0.16)
+    fail rule/M4.S.2: 46 of 'Min. horizontal spacing between M4 : 40nm' at
+      (323.70, 314.93) in dpe_top ...
+    fail drop/VDD: 6.114 % (at most 1.6), 38.5 mV at u_engine5 (758.22, 277.743)
+    fail drop/VSS: 6.5803 % (at most 1.6), 41.5 mV at u_engine1 (453.368, 73.953)
+    fail dpe_engine: build/signoff/dpe_engine/report.json says FAIL
+
+The 15,097 markers of M4.W.3 of 9257597 are gone with the 72 nm pads. The
+DRC deck drew 656 of the die's 3,276 windows. The top's run took 87
+minutes, with DRC ending last.
+
+Own scripts
+~~~~~~~~~~~
+
+In the same run, the four-state runs passed (engine 6, top 10), the scan
+shift simulation passed every chain (engine 16, top 20), the scan-input
+proof passed (engine 17, top 84), and the targets passed (SLVT 10.82%
+engine, 12.57% top, 11.12% of the block; 520 NoC wires). Flat timing failed
+at both functional corners on the forwarded clock alone::
+
+    axil_clk_out_offset_ps            122.2  FAIL  within 74.1 of the register mean
+    core_clk_balance_ps                12.7  ok    at most 37.0, between group means
+    setup_slack_ps                     12.7  ok    reported, dpe_top:slack pending
+
+and read -116.7 ps of shift-mode setup at SS on ``scan_en``, as sign-off
+did. The flat static drop (``make flat-ir``) failed on both rails::
+
+    total            26.35        4.183        3.765     2.00  FAIL     u_engine5.u_propagate.g_line[0].u_line.u_macro (900.38, 335.98)
+    engine share      4.74        0.752        0.677     0.40  FAIL     u_engine3.u_merge.u_samples.u_macro (287.55, 289.66)
+    top share        23.93        3.798        3.419     1.60  FAIL     u_engine5 (899.52, 327.42)
+
+for VDD, and 14.28 mV (2.267%), 4.40 mV (0.698%) and 13.48 mV (2.140%) for
+VSS. The top's own cells read 2.15 and 1.81 mV. The whole run took 2 hours
+28 minutes.

@@ -61,3 +61,7 @@ closure-a6,dpe_engine,signoff,12.7,,10.2,0,,,,,,,engine-closure.rst
 closure-a4,dpe_top,route,-13.3,,10.6,0,,,,,,,top-closure.rst
 closure-a6,dpe_top,signoff,-119.8,,,0,,,,,,,top-closure.rst
 closure-61111ac,dpe_engine,route,-6.3,,8.6,0,,,,,,,repeatability.rst
+route-22,dpe_engine,signoff,13,0,10,0,0,11800,14601,77667,14599,0.108,signoff-whole.rst
+route-22,dpe_top,signoff,-118,,12,0,46,16817,,94713,,0.126,signoff-whole.rst
+eco-b0-3bb564b,dpe_engine,signoff,-1.4,,5.0,,,,,,,,eco-b0.rst
+eco-b0-3bb564b,dpe_top,signoff,2.5,,9.7,,,,,,,,eco-b0.rst
