@@ -45,3 +45,53 @@ routed repair then left six pins over 160 ps, ``m_axis_tdata[111]`` at 210.0
 ps and ``axil_clk_out`` at 306.4 ps, where the layout of 9257597 had two at
 182.0 ps and 163.9 ps. The wider wires carried more capacitance than the
 drivers gained in resistance, and the rule was taken out again.
+
+Results of f703ffd
+------------------
+
+The whole sign-off of f703ffd (runs/signoff-whole.rst) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 9257597
+     - f703ffd
+   * - min_period at the engine view
+     - -3.5 ps
+     - met
+   * - functional setup at SS, hold at FF
+     - +16.7 ps, +16.1 ps
+     - +20.8 ps, +12.0 ps
+   * - shift-mode setup at SS
+     - met
+     - -118.1 ps on ``scan_en``
+   * - port-register skew at SS
+     - 41.5 ps (fails 37.0)
+     - 31.6 ps
+   * - pins over 160 ps at SS
+     - 2, worst 182.0 ps
+     - 4, worst 259.2 ps at ``axil_clk_out``
+   * - DRC
+     - 15,097 M4.W.3 and 46 M4.S.2
+     - 46 M4.S.2
+   * - flat core_clk balance at SS, FF
+     - 84.3 ps, 50.1 ps
+     - 12.7 ps, 13.7 ps
+   * - flat ``axil_clk_out`` offset at SS
+     - 58.2 ps
+     - 122.2 ps (fails 74.1)
+
+The port-register skew closed with the engine views' clock-tree path, which
+moved the whole tree. Re-hanging the late port registers on earlier tree
+nets after the tree was built was tried in a test session on the routed top
+of 3bb564b and dropped, because at the placement estimates the collector's
+registers lay within the window and the lateness appeared only after
+routing.
+
+The shift-mode miss is new. The spine's ``scan_en`` distribution is a chain
+of about 26 buffers, most of them the repair's own rebuffering, which the
+repairs after the tree build with ``scan_en`` released in functional mode,
+and no repair times the shift mode. It was not fixed. The forwarded clock
+``axil_clk_out`` reached 259.2 ps of slew at its pin and arrives 122 ps after
+the ``axil_clk`` registers; its cause was not traced.
