@@ -179,3 +179,20 @@ a stock block's and failed only M4.W.3 and M4.S.2. The top's windows count
 many more M4.W.3 markers (15,097) than the engine's own layers show (6), and
 the reason was not found; the whole run below is the check.
 
+
+Results of f703ffd
+------------------
+
+The whole sign-off of f703ffd built the engine of a6 again (the same DEF)
+and read setup +12.7 ps at SS, hold +10.2 ps at FF, IR drop 0.37% on both
+rails, and DRC and LVS passing. It failed clocks on two misses that were not
+listed before the run:
+
+- port-register skew 37.4 ps at SS on 1 of 148 port registers
+  (``u_propagate.g_bank[5].data_q[5]`` at 262.7 ps against a mean of 225.3
+  ps), at most 37.0 ps;
+- clock-pin slew 62.8 ps at TT on 1 of 14,599 pins
+  (``u_splat.g_slot[0].age1_word[30]``), at most 60 ps.
+
+Both came with the clock buffers moved onto the VDD straps. The slew pin at
+162.0 ps stayed open.
