@@ -40,6 +40,7 @@ endef
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	'CTS_TOOL_ARGS=-max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)' \
 	LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl \
+	TIMING_SETTINGS=$(CURDIR)/$(TIMING_SETTINGS) \
 	EXTRACT_EXE=$(EXTRACT_EXE) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(4) \
