@@ -4,6 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(EXPORT_STAGE)
 load_design $stage.odb $stage.sdc
 
+# Time as sign-off does
+# The timing settings make the layout tool's delay calculation follow
+# sign-off's where their defaults differ.
+if {[info exists ::env(TIMING_SETTINGS)] && $::env(TIMING_SETTINGS) ne ""} {
+    source $::env(TIMING_SETTINGS)
+}
+
 set out $::env(EXPORT_DIR)
 set name $::env(EXPORT_NAME)
 puts "export: $stage of $::env(DESIGN_NAME) to $out/$name.*"
