@@ -24,6 +24,9 @@ TOP := build/dpe_top
 # not to x4 or to the falling-edge SDFL.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx4* ICG* DFFHQx4* DFFLQx4*
 
+# The top's layout steps time scan_en with its shift-mode budget
+TOP_LAYOUT_SDC := constraints/dpe_top.flow.sdc
+
 # Where the top's flow finds the engine views
 FLOW_SETTINGS := ENGINE_VIEWS=$(CURDIR)/build/dpe_engine
 
@@ -87,10 +90,10 @@ $(ENGINE)/placed.def: $(ENGINE)/place.inputs
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl,$(FLOW_DONT_USE))
 
 $(TOP)/placed.def: $(TOP)/place.inputs
-	$(call run_placement,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+	$(call run_placement,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC))
 
 # Engine views for the top
 abstract: $(ENGINE_LEF)
@@ -119,23 +122,23 @@ $(ENGINE)/final.def: $(ENGINE)/final.inputs
 final-top: $(TOP)/final.def
 
 $(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE)/final.def FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl,$(FLOW_DONT_USE))
 
 # The top gets a repair of its own on the routed database, read with its
 # extracted wires, before fill.
-TOP_ROUTE_REPAIR = $(call run_routed_stage,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc,flow/dpe_top/route_repair.tcl,route_repair)
+TOP_ROUTE_REPAIR = $(call run_routed_stage,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC),flow/dpe_top/route_repair.tcl,route_repair)
 
 $(TOP)/final.def: $(TOP)/final.inputs
-	$(call run_route,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+	$(call run_route,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC))
 	$(TOP_ROUTE_REPAIR)
-	$(call run_finish,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+	$(call run_finish,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC))
 	scripts/layout_picture.sh $@ doc/layout_top.png $(ENGINE_LEF)
 
 # Repair and finish the routed top again, on the route that build/ holds
 .PHONY: route-repair-top
 route-repair-top:
 	$(TOP_ROUTE_REPAIR)
-	$(call run_finish,dpe_top,$(TOP)/synth.v,constraints/dpe_top.func.sdc)
+	$(call run_finish,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC))
 	scripts/layout_picture.sh $(TOP)/final.def doc/layout_top.png $(ENGINE_LEF)
 
 # Bump feed points for the top's sign-off

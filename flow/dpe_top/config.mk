@@ -9,7 +9,9 @@ ENGINE_VIEWS ?= $(PROJECT_DIR)/build/dpe_engine/views
 export DESIGN_NAME = dpe_top
 export DESIGN_NICKNAME = dpe_top
 export PLATFORM = asap7
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpe_top.func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpe_top.flow.sdc
+# The layout constraints read the functional mode's from here
+export LEVEL_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 # Libraries and corners
 # The engine is a hardened block, read as its abstract and its timing view at each corner.
