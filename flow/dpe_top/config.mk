@@ -64,6 +64,8 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
 # 100 um, because one spine net of 283 um between tree buffers reached its
 # loads at 195 ps after routing.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+# The forwarded clock's port buffer, placed below its port before the tree
+export FORWARD_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
