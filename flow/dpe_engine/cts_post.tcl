@@ -272,8 +272,12 @@ dict for {inst_name branch} $branches {
 # A clock buffer draws the most current of any cell, and the drop check found
 # the tree's root and SRAM branch buffers at the ends of the rail segments in
 # the macro channels, about a micron along an M2 rail from the nearest via
-# stack. Each buffer within 2 um of a VDD strap's centre line is moved onto it,
-# and legalization then takes it to the nearest free sites.
+# stack. Each of those buffers within 2 um of a VDD strap's centre line is
+# moved onto it, and legalization then takes it to the nearest free sites.
+# The leaf buffers stay where the tree put them: in the whole sign-off of
+# f703ffd, which moved them too, one port register's clock came 37.4 ps after
+# the port registers' mean (at most 37.0 ps) and one flip-flop's clock pin
+# reached 62.8 ps of slew at TT (at most 60 ps).
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -286,7 +290,8 @@ set straps [lsort -integer -unique $straps]
 set reach [expr {2 * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![string match sram_clock_buf* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match clkbuf_leaf_* $name] || (![string match clkbuf_* $name] && ![string match sram_clock_buf* $name])} {
     continue
   }
   set box [$inst getBBox]
