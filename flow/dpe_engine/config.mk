@@ -37,6 +37,8 @@ export MACRO_PLACE_HALO = 1 1
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pdn_post.tcl
+# A memory bar via's M4 pad stops this far short of the bar's end (um)
+export BAR_END_CLEARANCE = 0.02
 
 # Placement
 export PLACE_DENSITY = 0.68

@@ -15,8 +15,60 @@ set m4 [$tech findLayer M4]
 set v4 [$tech findLayer V4]
 set m5 [$tech findLayer M5]
 
+# The ends of the memory bars
+# A strap that crosses the end of a bar got a via whose pad reached the
+# bar's end, where the router's wire to the memory pin beside it runs 24 nm
+# away, and the deck wants 40 nm there (M4.S.2, 46 markers in the top's
+# sign-off of f703ffd). The pad of such a via stops BAR_END_CLEARANCE short
+# of the bar's end, and a cut that the shorter pad no longer covers is left
+# out.
+set bar_clearance [expr {round($::env(BAR_END_CLEARANCE) * $dbu)}]
+set ::macro_bars {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [$master getWidth]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m4} {
+          continue
+        }
+        if {$mirrored} {
+          set x0 [expr {[$box xMin] + $width - [$geometry xMax]}]
+          set x1 [expr {[$box xMin] + $width - [$geometry xMin]}]
+        } else {
+          set x0 [expr {[$box xMin] + [$geometry xMin]}]
+          set x1 [expr {[$box xMin] + [$geometry xMax]}]
+        }
+        lappend ::macro_bars [list $x0 $x1 [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+# The bar under a point, as its x range
+proc bar_at {x y} {
+  foreach bar $::macro_bars {
+    lassign $bar x0 x1 y0 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return [list $x0 $x1]
+    }
+  }
+  return ""
+}
+
 set narrow_vias [dict create]
 set replaced 0
+set trimmed 0
+set dropped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
@@ -67,16 +119,65 @@ foreach net_name {VDD VSS} {
         dict set narrow_vias $name $narrow
       }
 
-      # Put the narrow via in its place
+      # Stop the pad short of the bar's end
       lassign [$sbox getViaXY] x y
+      set narrow [dict get $narrow_vias $name]
+      set bar [bar_at $x $y]
+      if {$bar ne ""} {
+        set low [expr {[lindex $bar 0] + $bar_clearance - $x}]
+        set high [expr {[lindex $bar 1] - $bar_clearance - $x}]
+        set pad_box ""
+        foreach box [$narrow getBoxes] {
+          if {[$box getTechLayer] eq $m4} {
+            set pad_box $box
+          }
+        }
+        if {[$pad_box xMin] < $low || [$pad_box xMax] > $high} {
+          set key "$name,$low,$high"
+          if {![dict exists $narrow_vias $key]} {
+            set pad_low [expr {max([$pad_box xMin], $low)}]
+            set pad_high [expr {min([$pad_box xMax], $high)}]
+            set cuts {}
+            foreach box [$narrow getBoxes] {
+              if {[$box getTechLayer] eq $v4 && [$box xMin] >= $pad_low && [$box xMax] <= $pad_high} {
+                lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+              }
+            }
+            set trim NULL
+            if {[llength $cuts]} {
+              set trim [odb::dbVia_create $block ${name}_pad72_end[dict size $narrow_vias]]
+              foreach box [$narrow getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq $m4} {
+                  odb::dbBox_create $trim $m4 $pad_low [$box yMin] $pad_high [$box yMax]
+                } elseif {$layer eq $m5} {
+                  odb::dbBox_create $trim $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+              }
+              foreach cut $cuts {
+                odb::dbBox_create $trim $v4 {*}$cut
+              }
+            }
+            dict set narrow_vias $key $trim
+          }
+          set narrow [dict get $narrow_vias $key]
+          incr trimmed
+        }
+      }
+
+      # Put the narrow via in its place
       set shape [$sbox getWireShapeType]
       odb::dbSBox_destroy $sbox
-      odb::dbSBox_create $swire [dict get $narrow_vias $name] $x $y $shape
+      if {$narrow ne "NULL"} {
+        odb::dbSBox_create $swire $narrow $x $y $shape
+      } else {
+        incr dropped
+      }
       incr replaced
     }
   }
 }
-puts "Power grid: $replaced memory bar vias narrowed to a 72 nm M4 pad"
+puts "Power grid: $replaced memory bar vias narrowed to a 72 nm M4 pad, $trimmed of them short of a bar's end, $dropped of those without a cut left out"
 if {$replaced == 0} {
   error "Power grid: no memory bar via found"
 }
