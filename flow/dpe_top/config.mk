@@ -93,6 +93,9 @@ export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_post.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 20
 export ROUTE_REPAIR_SETUP_FLOOR = 10
 export ROUTE_REPAIR_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
+# The delay that one such cell adds at SS, in ps, which the gate's registers
+# must be able to give up
+export ROUTE_REPAIR_GATE_DELAY_PS = 28
 
 # GDS
 export ADDITIONAL_GDS = $(ENGINE_VIEWS)/dpe_engine.gds

@@ -14,6 +14,9 @@ if {![file exists $unrepaired] || [file mtime $unrepaired] < [file mtime $result
 }
 load_design 5_2_route_unrepaired.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+if {[info exists ::env(TIMING_SETTINGS)] && $::env(TIMING_SETTINGS) ne ""} {
+  source $::env(TIMING_SETTINGS)
+}
 
 # Time the layout with the built tree
 # The port budgets follow the mean clock arrival, which the SDC reads only
@@ -153,6 +156,48 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# Registers clocked through a clock gate, past the tree's buffers
+proc gated_registers {gate} {
+  set registers {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      } else {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+# Worst setup slack of the paths that some cells launch
+proc launch_slack {insts} {
+  set worst ""
+  foreach inst $insts {
+    foreach pin [get_pins -quiet -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Repair, place and route in rounds
 # The new nets are timed from estimates until they are routed, so each later
 # round mends what the routed wires show. The rounds end when one adds no
@@ -180,15 +225,27 @@ foreach round {1 2 3} {
   # The tree clocks the clock gates about 200 ps ahead of the registers, so
   # an enable that comes from a port has that much less time. A buffer in
   # front of the gate's clock pin gives the enable its delay, and the
-  # registers behind the gate are clocked that much later.
+  # registers behind the gate are clocked that much later, which their own
+  # paths pay for. A gate's clock is delayed only while the paths that its
+  # registers launch keep more slack than the enable after the delay: in the
+  # trial that delayed the collector's output gate in each of three rounds,
+  # its enable came to -4.0 ps and its registers' output paths to -21.7 ps.
   foreach inst [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set enable [get_pins -quiet [get_full_name $inst]/ENA]
     set slack [get_property $enable slack_max]
-    if {$slack ne "" && $slack < 0} {
-      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_GATE_DELAY_CELL) \
-        -load_pins [get_pins [get_full_name $inst]/CLK] -buffer_name gate_delay -net_name gate_delay
-      puts "Route repair: round $round, [get_full_name $inst] enable at [format %.1f $slack] ps, clock delayed"
+    if {$slack eq "" || $slack >= 0} {
+      continue
     }
+    set launch [launch_slack [gated_registers [sta::sta_to_db_inst $inst]]]
+    if {$launch ne "" && $launch - $slack <= 2 * $::env(ROUTE_REPAIR_GATE_DELAY_PS)} {
+      puts "Route repair: round $round, [get_full_name $inst] enable at [format %.1f $slack] ps,\
+        its registers launch at [format %.1f $launch] ps, clock kept"
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_GATE_DELAY_CELL) \
+      -load_pins [get_pins [get_full_name $inst]/CLK] -buffer_name gate_delay -net_name gate_delay
+    puts "Route repair: round $round, [get_full_name $inst] enable at [format %.1f $slack] ps,\
+      its registers launch at [expr {$launch eq "" ? "-" : [format %.1f $launch]}] ps, clock delayed"
   }
 
   # Repair hold to the margin
