@@ -23,7 +23,8 @@ proc m9_straps {net_name} {
 
 # Lay out the bumps
 # Each rail has a bump every 45 um in both directions from the die's corner, and the VSS array
-# is offset by half a pitch in both, so that no point of the die is far from either rail.
+# is offset by half a pitch in both, so that no point of the die is far from either rail. A rail
+# that ends more than half a pitch from the east or west edge gets a column at that edge.
 # Neighbouring bumps of the two rails then stand about 32 um apart. The specification gives the
 # pitch but no pad size, so each pad is taken as 16 um square, about half that distance.
 set pitch [expr {45 * $dbu}]
@@ -40,8 +41,22 @@ foreach net {VDD VSS} offset [list [expr {$pitch / 4}] [expr {3 * $pitch / 4}]] 
     lappend centres [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
   }
   set centres [lsort -integer -unique $centres]
-  set columns {}
+  # A rail whose array ends more than half a pitch from a die edge gets one
+  # more column a quarter pitch in from that edge. On the plain grid the last
+  # VDD column stood 40 um from the east edge, and the flat drop analysis of
+  # f703ffd found most of the VDD drop beyond it.
+  set grid_x {}
   for {set x [expr {[$die xMin] + $offset}]} {$x < [$die xMax]} {incr x $pitch} {
+    lappend grid_x $x
+  }
+  if {[lindex $grid_x 0] - [$die xMin] > $pitch / 2} {
+    set grid_x [linsert $grid_x 0 [expr {[$die xMin] + $pitch / 4}]]
+  }
+  if {[$die xMax] - [lindex $grid_x end] > $pitch / 2} {
+    lappend grid_x [expr {[$die xMax] - $pitch / 4}]
+  }
+  set columns {}
+  foreach x $grid_x {
     set best ""
     foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
       set middle [expr {($left + $right) / 2}]
