@@ -114,7 +114,9 @@ $(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
 	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py,$(FLOW_DONT_USE))
 
 $(ENGINE)/final.def: $(ENGINE)/final.inputs
-	$(call run_final,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
+	$(call run_route,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
+	$(call run_routed_stage,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc,flow/dpe_engine/route_supply.tcl,route_supply)
+	$(call run_finish,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)
 	python3 scripts/gds_pin_metal.py $(ENGINE)/dpe_engine.gds
 	$(call run_abstract,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc,$(ENGINE)/final_flow,6_final,$(ENGINE))
 	PICTURE_WIDTH=800 scripts/layout_picture.sh $@ doc/layout_engine.png

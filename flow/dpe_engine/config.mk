@@ -60,6 +60,12 @@ export MAX_ROUTING_LAYER = M6
 # (ps) at the fast corner, where SRAM hold binds.
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
+# Leaf clock buffers this close to a macro's side go onto the VDD straps
+# once routed (route_supply.tcl), in um
+export CLOCK_STRAP_CHANNEL = 4
+# The hold repair after those moves mends only what they broke: the flow's
+# margin of 10 ps put in 2,060 hold buffers for 19 ends that missed
+export SUPPLY_HOLD_MARGIN = 2
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS) \
