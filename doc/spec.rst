@@ -518,7 +518,11 @@ and ``noc_clk`` at 200 MHz, the divider is bypassed so that ``axil_clk`` is
 ``core_clk``, every clock gate is open and the reset synchronizers are
 bypassed. Every flip-flop but the synchronizers' first stages is on a scan
 chain, and no chain mixes ``core_clk`` and ``noc_clk``. The engine has eight
-chains; the top joins the engines' chains and adds its own.
+chains; the top joins the engines' chains and adds its own. The tester
+changes ``scan_en`` 2500 ps after a clock edge, so ``scan_en`` has 2500 ps to
+reach every flip-flop, clock gate and engine, and the top's layout is built
+against that budget as well as against the functional mode
+(constraints/dpe_top.flow.sdc).
 
 Pose commit
 -----------
@@ -692,7 +696,10 @@ register stages beside each engine's pins, and NoC stages 1, 2 and 3 at its
 west end, middle and east end. The NoC input is on the west edge and the
 output on the east edge, both inside the spine. The streams, AXI4-Lite,
 ``irq``, ``axil_clk_out``, the clocks, resets and scan ports are on the north
-edge above the middle engine.
+edge above the middle engine, evenly spaced, and reach the spine on M7 over
+that engine, where no repeater can stand. The buffer that drives
+``axil_clk_out`` stands at the spine's north edge straight below its port, so
+that the forwarded clock's only long wire is the run over the engine.
 
 Clock trees
 -----------
@@ -719,7 +726,9 @@ pad, because a pad as tall as the bar is an even multiple of the M4 width,
 which the kit's rules forbid. The top routes signals on M2 to M7 and keeps M8 and M9 for
 power. Its M8 and M9 straps cover the die, reach the engines' M6 pins and the
 spine's own grid through M7, and are fed at bumps on M9 at most 45 um apart on
-each rail. Static IR drop at SS is held to 0.4% at the engine and 1.6% at the
+each rail. Each rail's array is offset from the other's by half a pitch, and
+a rail whose array ends more than half a pitch from the east or west die edge
+gets one more column a quarter pitch in from that edge. Static IR drop at SS is held to 0.4% at the engine and 1.6% at the
 top, which add up to the 2% per rail of the requirements. Macro power counts
 2.5 mW per 256x64, 4 mW per 256x128, 1.5 mW per 64x64 and 0.8 mW per 64x28
 memory.
