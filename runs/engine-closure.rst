@@ -196,3 +196,83 @@ listed before the run:
 
 Both came with the clock buffers moved onto the VDD straps. The slew pin at
 162.0 ps stayed open.
+
+
+Trials after f703ffd
+--------------------
+
+Each trial built the engine from a clean folder with four threads
+(``make final-engine THREADS=4``) and was judged by ``signoff run
+signoff/dpe_engine.toml --only slack,clocks,electrical,ir``. e7, e10 and e11
+ran only the routed-engine stage and the finish on the routed database of e4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against the one before
+     - flow setup, hold
+     - sign-off
+   * - e1
+     - final report with the timing settings; leaf clock buffers left where
+       the tree put them
+     - +7.1 ps, +8.5 ps
+     - slack and IR pass; port-register skew 37.9 ps on
+       ``u_propagate.g_bank[5].data_q[5]`` (at most 37.0 ps); 2 pins over
+       160 ps (167.6 ps)
+   * - e2
+     - tree skew bound 25 ps, slew rounds toward 80 ps
+     - global routing stopped on congestion (GRT-0232)
+     -
+   * - e3
+     - tree skew bound 25 ps alone
+     - global routing stopped on congestion (GRT-0232)
+     -
+   * - e4
+     - skew bound 30 ps again; memory bar via pads 20 nm short of the bar
+       ends
+     - +25.5 ps, +4.3 ps
+     - slack, clocks and slew pass; VDD drop 0.467% and VSS 0.426% at
+       ``clkbuf_leaf_0_core_clk`` beside a luma memory
+   * - e5
+     - e4 with slew rounds toward 80 ps
+     - -40.1 ps, +5.3 ps
+     - not run
+   * - e6
+     - e4 with the channel leaf buffers moved while the tree was built
+     - -6.3 ps, +5.3 ps
+     - not run to the end
+   * - e7
+     - e4's route, channel leaf buffers moved on the routed engine
+     - +24.6 ps, +1.9 ps
+     - slack, clocks and slew pass; VDD drop 0.463% at
+       ``sram_clock_buf18480``
+   * - e10
+     - e7 with the SRAM branch buffers moved again and hold mended to 10 ps
+     - not kept: 2,060 hold buffers for 19 ends
+     -
+   * - e11
+     - hold mended to 2 ps (commit e29c17c)
+     - +24.7 ps, +10.1 ps
+     - slack, clocks and slew pass; VDD drop 0.433% at
+       ``clkbuf_leaf_0_core_clk``, which stands on its strap; VSS passes
+
+The tree bound of 25 ps took more clock buffers than the macro channels hold.
+The slew rounds toward 80 ps bought the channel nets' slew with 65 ps of
+setup. The port-register skew of e1 and f703ffd came from one gated branch
+(``u_propagate.g_bank[5]``, behind its clock gate) and was within the window
+in e4 and every build after it, so it follows the placement rather than the
+strap moves. The last slew pins went with e4's route.
+
+The flow's deck on the metal layers of e4's GDS (``scripts/gds_layers.py``,
+then ``asap7.lydrc``, 21 minutes) found no M4.S.2 and no M4.W.3 marker; it
+listed M4.S.3 (108), M4.S.4 (48), M4.S.5 (5,164), M5.S.5 (1,762),
+V4.M5.AUX.2 (232), V2.M3.AUX.2 (4) and V5.M6.AUX.2 (5). The first five
+classes stood on every engine before; the two AUX classes with 4 and 5
+markers were not on a6.
+
+The drop stays over its limit at the leaf buffer beside the luma memory, on
+a strap: the grid in the luma channels is the next cause to mend. The B0 ECO
+on e4's A0 ran through its route check (149 cells added, 101 resized, largest
+move 0.54 um) and B0's sign-off read setup +7.8 ps and hold +4.6 ps, with 6
+pins over B0's 110 ps slew limit (worst 118.4 ps).

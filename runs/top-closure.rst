@@ -95,3 +95,86 @@ repairs after the tree build with ``scan_en`` released in functional mode,
 and no repair times the shift mode. It was not fixed. The forwarded clock
 ``axil_clk_out`` reached 259.2 ps of slew at its pin and arrives 122 ps after
 the ``axil_clk`` registers; its cause was not traced.
+
+
+Trials after f703ffd
+--------------------
+
+Each trial built the top from the synthesized netlist of f703ffd (``make
+final-top``'s route, routed repair and finish, eight or four threads) on the
+engine views named below, and was judged by ``signoff run
+signoff/dpe_top.toml --only slack,clocks,electrical``.
+
+``scan_en``. With ``scan_en`` held at 0 the placement's repairs had no
+required time for it and buffered it for load alone. The layout now reads
+constraints/dpe_top.flow.sdc, which sources the functional constraints,
+frees ``scan_en`` and gives it the shift mode's budget: ``set_max_delay
+2500`` from the port, with the pairs between ``core_clk`` and ``noc_clk``
+left out, because their functional periods differ where shift runs both at
+5000 ps. A first form with a negative input delay of 740.7 - 2500 ps was
+taken by the layout tool with its minimum and maximum swapped (STA-3438) and
+dropped. In t1 sign-off met setup in both modes at every corner: the shift
+mode's ``scan_en`` paths, -118.1 ps in f703ffd, are met.
+
+``axil_clk_out``. Its port buffer had stood in the spine about 140 um to the
+side of the port, on a wire of about 290 um. The top's tree preparation
+(``flow/dpe_top/cts_pre.tcl``) now puts it at the spine's north edge straight
+below the port, as BUFx12f. In t1 the port is no longer over 160 ps, and flat
+timing reads its offset from the ``axil_clk`` register mean as 56.9 ps at SS
+and 49.7 ps at FF, within 74.1 ps (122.2 ps in f703ffd).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - engine views, change
+     - flow setup, hold
+     - sign-off
+   * - t1
+     - f703ffd; ``scan_en`` budget, forwarded clock driver
+     - +9.5 ps, +11.0 ps
+     - setup and hold met in both modes; 2 pins over 160 ps (169.7 ps);
+       port-register skew 57.6 ps on 144 of 431 port registers
+       (``u_collector.m_axis_tdata[48]``)
+   * - t2
+     - e1; north ports moved onto M7 tracks 0.3 um clear of the supply
+       straps
+     - -21.7 ps, +11.7 ps
+     - not run: 99 north port wires over 110 ps and 9 pins over 160 ps in
+       the routed repair, against 45 and 2 in t1
+   * - t3
+     - e4; a clock gate's clock delayed only while its registers' paths
+       keep more slack
+     - -16.2 ps, +12.2 ps
+     - setup -16.5 ps from ``m_axis_tready`` to the collector's output gate
+       (ENA); 2 pins over 160 ps (188.6 ps)
+   * - t5
+     - e4; clock gates copied down to their registers
+       (``-clone_clock_gates``, 742 copies)
+     - -22.7 ps, +11.7 ps
+     - not run: ``m_axis_tready`` then drives every copy
+
+The collector's output and skid gates take their enable from
+``m_axis_tready``, whose input delay is 300 ps, and the tree clocks each gate
+about 190 ps ahead of its registers, so the enable has about 160 ps for the
+150 um from the port and its logic. The routed repair delays a gate's clock
+by a buffer where the enable still misses. In t1 the output gate took two
+delays, which met the enable but put its 144 output registers 57.6 ps after
+the port registers' mean. The rule of 80cbf0f delays a gate only while the
+paths that its registers launch keep more slack than the enable after the
+delay; in t3 it stopped after one delay with the enable at -16.2 ps and the
+registers' paths at +17.8 ps. Copying the gates down to their registers
+(t5) made ``m_axis_tready`` drive every copy and lost more than it gained.
+The enable, the output paths and the port-register window together leave no
+room on these layouts; f703ffd had met all three with one delay.
+
+The north input ports' first buffers stay over 160 ps on two pins in each
+trial. Moving the ports clear of the M7 straps packed them at 0.32 um, and
+their mutual coupling cost more than the straps had, so the uniform spacing
+stays.
+
+Bumps. Each rail's array now gets a column a quarter pitch in from a die
+edge that its grid leaves more than half a pitch away: VDD at 895.5 um, 40 um
+past its last column, and VSS at 11.25 um on the west edge, 168 pads a rail
+(``flow/dpe_top/bumps.tcl``, ``make bumps``). The flat drop analysis of the
+whole run is the check.
