@@ -241,6 +241,32 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental
   detailed_route {*}$route_args
 
+  # Route again the nets that the router left in violation
+  # On the A0 of e29c17c the engine's round left one M6 short between two
+  # nets beside a memory. The nets that a marker names lose their wires and
+  # are routed again, up to twice.
+  foreach retry {1 2} {
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set text [read $report]
+    close $report
+    if {![regexp {violation type} $text]} {
+      break
+    }
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
+    global_route -start_incremental
+    set cleared 0
+    foreach item $names {
+      set net [$block findNet [string range $item 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO: round $round, retry $retry routes $cleared nets of the router's markers again"
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+
   # Write the route before it is extracted
   # Extraction drops the router's patches from the wires in memory.
   orfs_write_db $results/5_2_route.odb
