@@ -12,6 +12,8 @@ export PLATFORM = asap7
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/dpe_top.flow.sdc
 # The layout constraints read the functional mode's from here
 export LEVEL_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+# The shift mode, which the routed repair times beside the functional one
+export LEVEL_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/dpe_top.shift.sdc
 
 # Libraries and corners
 # The engine is a hardened block, read as its abstract and its timing view at each corner.

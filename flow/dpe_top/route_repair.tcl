@@ -23,9 +23,27 @@ if {[info exists ::env(TIMING_SETTINGS)] && $::env(TIMING_SETTINGS) ne ""} {
 # once the tree is built. scan_en stays free, as in the repair after the
 # tree, so that the shift hops keep their hold repair.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# Time the shift mode beside the functional one
+# With scan_mode at 1 the AXI4-Lite registers run on core_clk itself, and the
+# paths between them and the core registers need hold there as well, which
+# the functional constraints do not show: the layout of 1e99b3c missed hold in
+# shift mode by 14.9 ps at FF on 557 such endpoints. The shift mode gets a
+# scene at each corner, so that the repairs below see both modes.
+proc read_shift_mode {} {
+  read_sdc -mode shift $::env(LEVEL_SHIFT_SDC_FILE)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+read_shift_mode
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
 
 # Read the routed wires as sign-off does
 # The layout tool's own extraction read the clock trunk about 38 ps earlier
@@ -44,9 +62,7 @@ proc extract_corners {spef} {
   if {![file exists $spef]} {
     error "Route repair: the extraction wrote no $spef"
   }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
 
   # Take the port budgets from the extracted clock
   # The SDC ties each port delay to the mean clock arrival as it stands when
@@ -54,6 +70,7 @@ proc extract_corners {spef} {
   read_sdc $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
+  read_shift_mode
 }
 
 # Count slew over a limit with scan_mode free
@@ -222,6 +239,8 @@ foreach round {1 2 3} {
     -skip_pin_swap -skip_gate_cloning -skip_remap -verbose
 
   # Delay the clock of gates whose enable is still late
+  # An enable under the setup floor counts as late, because sign-off read a
+  # skid gate's enable 1.6 ps slower than this extraction did.
   # The tree clocks the clock gates about 200 ps ahead of the registers, so
   # an enable that comes from a port has that much less time. A buffer in
   # front of the gate's clock pin gives the enable its delay, and the
@@ -233,7 +252,7 @@ foreach round {1 2 3} {
   foreach inst [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set enable [get_pins -quiet [get_full_name $inst]/ENA]
     set slack [get_property $enable slack_max]
-    if {$slack eq "" || $slack >= 0} {
+    if {$slack eq "" || $slack >= $::env(ROUTE_REPAIR_SETUP_FLOOR)} {
       continue
     }
     set launch [launch_slack [gated_registers [sta::sta_to_db_inst $inst]]]
