@@ -467,3 +467,108 @@ did. The flat static drop (``make flat-ir``) failed on both rails::
 for VDD, and 14.28 mV (2.267%), 4.40 mV (0.698%) and 13.48 mV (2.140%) for
 VSS. The top's own cells read 2.15 and 1.81 mV. The whole run took 2 hours
 28 minutes.
+
+
+Run of 1e99b3c
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit 1e99b3c beside the lock folder, from 09:51. Before the top's sign-off
+began, the clone was brought to 84a0fdd, which changes signoff/pending
+alone (the top's slew row dropped, its slack row rewritten from a ``--only
+slack,electrical`` run on the same layout), and before its B0 half to
+f0a861c, which adds a retry for router markers to the ECO script: the engine's
+B0 ECO of 1e99b3c had stopped on one M6 short. No input of the A0 builds
+differs between the three commits. The B0 layouts were built beside the A0
+sign-off with ``make eco-engine eco-top THREADS=8`` in the same clone, which
+``signoff-b0`` then found up to date. The engine was built in 5 minutes and
+the top in 12; the engine's sign-off took 12 minutes and the top's 71.
+
+The verdicts::
+
+    SIGNOFF OPEN dpe_engine (not signed off): 27 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    SIGNOFF OPEN dpe_top (not signed off): 26 passed; open: ir, slack,
+    levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+    SIGNOFF FAIL dpe_engine_b0 (not signed off): 27 passed; failed: ir;
+    open: electrical; not applicable: antenna, rebuilt, levels, faults,
+    record
+
+The B0 top's sign-off had not ended when these records were written; its
+checks so far are below.
+
+Engine
+~~~~~~
+
+Setup +24.7 ps at SS and hold +10.1 ps at FF, as in the flow's report. DRC,
+LVS, clocks, slew, equivalence, the RTL check and the mutants pass. The one
+miss::
+
+    fail drop/VDD: 0.43349 % (at most 0.4), 2.73 mV at clkbuf_leaf_0_core_clk (229.878, 80.19)
+
+VSS passes. The buffer stands at the west end of a row beside a luma memory.
+
+Top
+~~~
+
+Functional setup +7.9 ps at SS, shift-mode setup, the engine view's
+min_period, port-register skew (22.8 ps against 37.0 ps), slew on every
+pin, DRC (no M4.S.2 marker), LVS, clocks, equivalence and the mutants pass.
+The misses::
+
+    fail hold/shift/TT: -0.003234 ns (at least 0), u_regs.pending_q[467]$_SDFF_PP0_/QN
+      to u_setup.active_q[467]$_DFF_P_/D; 7 of 83526 endpoints miss
+    fail hold/shift/FF: -0.014913 ns (at least 0), same path; 557 of 83526 endpoints miss
+    fail drop/VDD: 6.1159 % (at most 1.6), 38.5 mV at u_engine5 (758.22, 277.743)
+    fail drop/VSS: 6.5822 % (at most 1.6), 41.5 mV at u_engine1 (453.368, 73.953)
+
+and levels, which needs the engine to pass. In shift the AXI4-Lite
+registers run on core_clk itself, and the routed repair of 1e99b3c timed the
+functional mode alone. ba6fb67 repairs both modes; on this same route it met
+setup and hold in both modes at every corner, slew and clocks (``--only
+slack,electrical,clocks``, runs/top-closure.rst).
+
+Own scripts
+~~~~~~~~~~~
+
+Four-state runs passed (engine 6, top 10), the scan shift simulation passed
+every chain (engine 16, top 20), the scan-input proof passed (engine 17, top
+84), and the targets passed (SLVT 11.15% engine, 13.00% top, 11.46% of the
+block; 520 NoC wires; hold buffers 1.48% and 2.75% of cell area). Flat timing
+passed at SS in both modes and at FF in shift, and failed at FF in the
+functional mode on the SRAM clock lead alone::
+
+    sram_lead_u_engine0                39.6  FAIL  from 25.0 to 35.0, 23 SRAMs
+    core_clk_balance_ps                11.2  ok    at most 37.0, between group means
+    axil_clk_out_offset_ps             55.7  ok    within 74.1 of the register mean
+
+At SS it read setup +7.8 ps, core_clk balance 13.5 ps and the
+``axil_clk_out`` offset 61.8 ps. The lead follows the SRAM branch buffers
+that the routed engine's stage moves, with the hold it mends after them.
+
+The flat drop (``make flat-ir``) stopped before solving::
+
+    flat-ir: error: via VIA45_1_3_58_58_pad72_end2 is not symmetric, so it would change when mirrored
+
+The memory bar vias that stop short of a bar's end are not symmetric, and
+the script placed the engine's vias unturned in the mirrored north row. The
+script now writes each via once for each orientation of the engines; its run
+on this build is in runs/top-ir-flat.rst.
+
+B0
+~~
+
+The B0 engine met setup (+8.5 ps) and hold (+5.1 ps, with B0's 10 ps hold
+uncertainty), and missed B0's 110 ps slew limit on 16 pins (worst
+``_087357_/A`` at 122.1 ps) and the A0 engine's IR drop (0.434%). Its ECO
+added 149 cells (0.19%), resized 108, moved one by 0.54 um, and left hold
+buffers at 1.48% of cell area (``make eco-checks``). The B0 top's ECO added
+1,350 cells (1.49%) and resized 628, but moved ``load_slew35605`` by 7.614 um
+against 3 um, which ``make eco-checks`` fails. The B0 top's sign-off had
+passed lock, design, bench, coverage, equivalence, the RTL check, frozen,
+LVS, routing, clocks and the mutants, and missed B0's slew limit on 32 pins
+(worst ``m_axis_tdata[73]`` at 155.7 ps), min_period by 8.4 ps from the B0
+engine view, shift-mode hold by 3.8 ps at FF on 16 endpoints, and IR as in
+A0, with DRC and levels still to run.

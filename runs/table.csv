@@ -65,3 +65,6 @@ route-22,dpe_engine,signoff,13,0,10,0,0,11800,14601,77667,14599,0.108,signoff-wh
 route-22,dpe_top,signoff,-118,,12,0,46,16817,,94713,,0.126,signoff-whole.rst
 eco-b0-3bb564b,dpe_engine,signoff,-1.4,,5.0,,,,,,,,eco-b0.rst
 eco-b0-3bb564b,dpe_top,signoff,2.5,,9.7,,,,,,,,eco-b0.rst
+route-23,dpe_engine,signoff,25,0,10,0,0,11733,14601,76960,14599,0.112,signoff-whole.rst
+route-23,dpe_top,signoff,8,0,-15,0,0,16597,,90794,,0.130,signoff-whole.rst
+eco-b0-1e99b3c,dpe_engine,signoff,8.5,,5.1,,,,,,,,signoff-whole.rst
