@@ -178,3 +178,29 @@ edge that its grid leaves more than half a pitch away: VDD at 895.5 um, 40 um
 past its last column, and VSS at 11.25 um on the west edge, 168 pads a rail
 (``flow/dpe_top/bumps.tcl``, ``make bumps``). The flat drop analysis of the
 whole run is the check.
+
+Shift-mode hold after 1e99b3c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of 1e99b3c met functional setup (+7.9 ps) with no clock-gate
+delay and no slew pin over 160 ps, and missed hold in shift mode: 557
+endpoints at FF, worst -14.9 ps, from the AXI4-Lite registers into the setup
+unit. In shift those registers run on core_clk itself, and no repair had
+timed that mode. The routed repair now reads the shift-mode constraints as a
+second mode with a scene at each corner, so that its repairs see both, and
+counts a clock gate's enable under the setup floor (10 ps) as late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial on the route of 1e99b3c
+     - flow setup, hold
+     - sign-off (``--only``)
+   * - t6: both modes in the repair
+     - +0.5 ps, +11.1 ps (3,814 cells in the first round)
+     - hold met in both modes; setup -1.1 ps from ``m_axis_tready`` to the
+       skid gate's enable
+   * - t7: and an enable under 10 ps counts as late (ba6fb67)
+     - +19.9 ps, +11.3 ps (3,883 cells; the skid gate's clock delayed once)
+     - slack, electrical and clocks pass (``signoff run --only
+       slack,electrical,clocks``)
