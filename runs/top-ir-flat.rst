@@ -317,3 +317,49 @@ ideal. The two changes of the grid were tried on VDD only and on the flat
 view, without rebuilding or routing the top. The engine share is measured
 over the nearest probe, which charges the M6 run between two of the top's
 vias to the engine.
+
+
+Build of 1e99b3c
+----------------
+
+The whole run of 1e99b3c stopped ``make flat-ir`` before solving: the
+memory bar vias whose pads stop short of a bar's end are not symmetric, and
+the script refused to place them unturned in the mirrored north row. The
+script now writes each of the engine's vias once for each orientation of the
+engines, with its shapes turned (``scripts/flat_ir.py``), and the solver
+found every shape of both nets connected. It was run again on that build
+(``make flat-ir THREADS=4``, after the whole run), with the bump arrays that
+have a column at each die edge their grid left more than half a pitch away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - limit
+   * - total
+     - 11.67 mV, 1.85% (f703ffd: 4.18%)
+     - 14.29 mV, 2.27% (2.27%)
+     - 2%
+   * - engine share
+     - 4.74 mV, 0.75%
+     - 4.39 mV, 0.70%
+     - 0.4%
+   * - top share, engine entry vias
+     - 9.61 mV, 1.53% (3.80%)
+     - 13.48 mV, 2.14% (2.14%)
+     - 1.6%
+   * - top share, top's own cells
+     - 1.93 mV
+     - 2.01 mV
+     - 1.6%
+
+The VDD column at the east edge took the total and the top's share on VDD
+within their limits. VSS is unchanged: its worst entry lies at the north
+edge over the middle of the north row (u_engine4, 596.1, 349.4 um), by the
+last row of VSS bumps, which stands 3.3 um from the edge with its pad partly
+off the die. The engine share, measured from each engine's entry vias to its
+worst cell, stays near 0.7% on both rails against 0.4%; the engine's own
+check, fed at its M6 pins, reads 0.433% and 0.31%. ``make flat-ir`` still
+fails, so the IR tool rows have no passing stand-in.

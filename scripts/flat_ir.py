@@ -152,8 +152,11 @@ def via_names(vias_lines):
     return names
 
 
+RECT = re.compile(r"RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+
+
 def symmetric_vias(vias_lines):
-    """Check that every via of a mirrored block keeps its shapes when mirrored"""
+    """Check that every rule-made via of a mirrored block keeps its shapes when mirrored"""
     text = "".join(vias_lines[1:-1])
     for entry in text.split(";"):
         match = re.match(r"\s*- (\S+)", entry)
@@ -162,12 +165,22 @@ def symmetric_vias(vias_lines):
         if "VIARULE" in entry:
             if "OFFSET" in entry or "ORIGIN" in entry or "PATTERN" in entry:
                 fail(f"via {match.group(1)} has an offset, so it would move when mirrored")
-            continue
-        rects = re.findall(r"RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        shapes = {(layer, int(x0), int(y0), int(x1), int(y1)) for layer, x0, y0, x1, y1 in rects}
-        for layer, x0, y0, x1, y1 in shapes:
-            if (layer, x0, -y1, x1, -y0) not in shapes or (layer, -x1, y0, -x0, y1) not in shapes:
-                fail(f"via {match.group(1)} is not symmetric, so it would change when mirrored")
+
+
+def oriented_via(line, name, matrix):
+    """A via line under a new name with its RECT shapes turned by the matrix"""
+    match = re.match(r"^(\s*- )(\S+)(.*)$", line, re.S)
+    if not match:
+        fail(f"unparsed via line: {line.strip()}")
+    a, b, c, d = matrix
+
+    def turn(rect):
+        layer, x0, y0, x1, y1 = rect.group(1), *(int(value) for value in rect.groups()[1:])
+        xs = [a * x + b * y for x, y in ((x0, y0), (x1, y1))]
+        ys = [c * x + d * y for x, y in ((x0, y0), (x1, y1))]
+        return f"RECT {layer} ( {min(xs)} {min(ys)} ) ( {max(xs)} {max(ys)} )"
+
+    return f"{match.group(1)}{name}{RECT.sub(turn, match.group(3))}"
 
 
 def special_wires(lines, path):
@@ -291,12 +304,22 @@ def build(args):
         fail(f"{len(missing)} placed instances have no power, first {missing[:5]}")
 
     # Rename the engine's vias, which may share a name with a different via of the top
+    # A via that its own shapes define is written once for each orientation of the engines, with
+    # its shapes turned, since some of them are not symmetric (the memory bar vias stop short of
+    # the bar's end on one side).
     engine_vias = via_names(engine["VIAS"])
-    renamed = {name: f"engine_{name}" for name in engine_vias}
+    orients = sorted({orient for _, orient in placements.values()})
+    renamed = {orient: {name: f"engine_{name}_{orient}" for name in engine_vias} for orient in orients}
     vias = top["VIAS"][1:-1]
-    for line in engine["VIAS"][1:-1]:
-        match = re.match(r"^(\s*- )(\S+)(.*)$", line, re.S)
-        vias.append(f"{match.group(1)}{renamed[match.group(2)]}{match.group(3)}" if match else line)
+    for orient in orients:
+        for line in engine["VIAS"][1:-1]:
+            match = re.match(r"^(\s*- )(\S+)(.*)$", line, re.S)
+            if not match:
+                vias.append(line)
+            elif "VIARULE" in line:
+                vias.append(f"{match.group(1)}{renamed[orient][match.group(2)]}{match.group(3)}")
+            else:
+                vias.append(oriented_via(line, renamed[orient][match.group(2)], ORIENTS[orient]))
 
     # Gather the wires of both levels
     # Each M6 to M7 via of the top over an engine gets a probe: a cell without power whose one pin
@@ -316,12 +339,12 @@ def build(args):
                 box = placement.box(0, 0, *sizes[args.engine])
                 if box[0] <= geometry[0] <= box[2] and box[1] <= geometry[1] <= box[3]:
                     probes.append((instance, net, geometry))
-    for instance, (placement, _) in sorted(placements.items()):
+    for instance, (placement, orient) in sorted(placements.items()):
         for net, use, layer, width, shape, geometry, via in special_wires(engine["SPECIALNETS"], args.engine_def):
             if net not in wires:
                 fail(f"engine net {net} is not a supply net of the top")
             if via:
-                wires[net].append((layer, width, shape, placement.point(*geometry), renamed.get(via, via)))
+                wires[net].append((layer, width, shape, placement.point(*geometry), renamed[orient].get(via, via)))
             else:
                 wires[net].append((layer, width, shape, tuple(placement.point(*point) for point in geometry), None))
     if not probes:
