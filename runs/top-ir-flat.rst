@@ -361,5 +361,5 @@ edge over the middle of the north row (u_engine4, 596.1, 349.4 um), by the
 last row of VSS bumps, which stands 3.3 um from the edge with its pad partly
 off the die. The engine share, measured from each engine's entry vias to its
 worst cell, stays near 0.7% on both rails against 0.4%; the engine's own
-check, fed at its M6 pins, reads 0.433% and 0.31%. ``make flat-ir`` still
+check, fed at its M6 pins, reads 0.433% and 0.392%. ``make flat-ir`` still
 fails, so the IR tool rows have no passing stand-in.
