@@ -496,8 +496,13 @@ The verdicts::
     open: electrical; not applicable: antenna, rebuilt, levels, faults,
     record
 
-The B0 top's sign-off had not ended when these records were written; its
-checks so far are below.
+    SIGNOFF FAIL dpe_top_b0 (not signed off): 26 passed; failed: ir,
+    levels; open: slack, electrical; not applicable: antenna, rebuilt,
+    faults, record
+
+The run ended at 13:09 (3 hours 18 minutes). The B0 top's ir failed because
+its configuration name had no 'tool:' row of its own; signoff/pending now
+has one (dpe_top_b0:ir).
 
 Engine
 ~~~~~~
@@ -566,9 +571,10 @@ uncertainty), and missed B0's 110 ps slew limit on 16 pins (worst
 added 149 cells (0.19%), resized 108, moved one by 0.54 um, and left hold
 buffers at 1.48% of cell area (``make eco-checks``). The B0 top's ECO added
 1,350 cells (1.49%) and resized 628, but moved ``load_slew35605`` by 7.614 um
-against 3 um, which ``make eco-checks`` fails. The B0 top's sign-off had
+against 3 um, which ``make eco-checks`` fails. The B0 top's sign-off
 passed lock, design, bench, coverage, equivalence, the RTL check, frozen,
-LVS, routing, clocks and the mutants, and missed B0's slew limit on 32 pins
-(worst ``m_axis_tdata[73]`` at 155.7 ps), min_period by 8.4 ps from the B0
-engine view, shift-mode hold by 3.8 ps at FF on 16 endpoints, and IR as in
-A0, with DRC and levels still to run.
+DRC, LVS, routing, clocks and the mutants, and missed B0's slew limit on 32
+pins (worst ``m_axis_tdata[73]`` at 155.7 ps), min_period by 8.4 ps from the
+B0 engine view, shift-mode hold by 3.8 ps at FF on 16 endpoints, IR as in A0,
+and levels, since the B0 engine fails. ``make equiv-eco`` proved B0
+equivalent to A0 at both levels (eqcheck, exit 0).
