@@ -68,4 +68,4 @@ eco-b0-3bb564b,dpe_top,signoff,2.5,,9.7,,,,,,,,eco-b0.rst
 route-23,dpe_engine,signoff,25,0,10,0,0,11733,14601,76960,14599,0.112,signoff-whole.rst
 route-23,dpe_top,signoff,8,0,-15,0,0,16597,,90794,,0.130,signoff-whole.rst
 eco-b0-1e99b3c,dpe_engine,signoff,8.5,,5.1,,,,,,,,signoff-whole.rst
-eco-b0-1e99b3c,dpe_top,signoff,8,,-3.8,,0,,,,,,signoff-whole.rst
+eco-b0-1e99b3c,dpe_top,signoff,8.7,,-3.8,,0,,,,,,signoff-whole.rst
