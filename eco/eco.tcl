@@ -188,6 +188,38 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       {*}$::eco_repair_options -verbose
   }
 
+  # Bring back the cells that a repair carried off
+  # The slew repair places a driver that it makes larger in room nearby,
+  # which took one buffer of the top 7.6 um from its A0 site, and the
+  # legalizer found no nearer room for the larger cell. A cell that stands
+  # further from its A0 site than ECO_MAX_MOVE goes back to that site in
+  # its A0 size, at the lowest threshold voltage of that footprint.
+  set dbu [$block getDbUnitsPerMicron]
+  set returned 0
+  dict for {name cell} $original_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign $cell master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu <= $::env(ECO_MAX_MOVE)} {
+      continue
+    }
+    set fast [regsub {_(R|L|SL)$} $master {_SL}]
+    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
+      set fast $master
+    }
+    if {[[$inst getMaster] getName] ne $fast} {
+      $inst swapMaster [[ord::get_db] findMaster $fast]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    puts "ECO: round $round, $name back at its A0 site as $fast"
+    incr returned
+  }
+  puts "ECO: round $round, $returned cells brought back to their A0 sites"
+
   # Place the new and resized cells
   # Every other cell is locked for the legalizer and released after it.
   set locked {}
