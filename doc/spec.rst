@@ -721,7 +721,9 @@ Power and layers
 
 The engine routes signals on M2 to M6. Its grid has rails on M1 and M2 and
 straps on M5 and M6, joins the macros' M4 pins from M5, and its supply pins
-are its M6 straps. The vias onto the macros' 96 nm M4 bars have a 72 nm M4
+are its M6 straps. A row that starts at a memory's east side gets an M5 pair
+over its first sites, unless a strap of the pattern lies within 1 um, so that
+the cells at the row's start are not fed along the rails alone. The vias onto the macros' 96 nm M4 bars have a 72 nm M4
 pad, because a pad as tall as the bar is an even multiple of the M4 width,
 which the kit's rules forbid. The top routes signals on M2 to M7 and keeps M8 and M9 for
 power. Its M8 and M9 straps cover the die, reach the engines' M6 pins and the

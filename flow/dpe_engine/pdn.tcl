@@ -64,6 +64,35 @@ foreach middle [concat $sample_middle $line_middles] {
     -offset [expr {$centre - 0.144 - 1.08 - $core_x0}] -number_of_straps 3
 }
 
+# Add pairs at the row starts beside the memories
+# A row that starts at a memory's east halo is fed only from the east along its M1 and M2 rails,
+# whose drop over the 1 to 3 um to the first strap of the pattern took the engine's worst drop
+# beside the luma memory (a leaf clock buffer at the row's first sites). A pair over the row's
+# first sites feeds it from above, unless a strap of the pattern already lies within 1 um. The
+# memories' pins face west, so the pairs stay clear of their pin edges.
+set row_starts {}
+foreach row [$block getRows] {
+  set x [expr {double([[$row getBBox] xMin]) / $dbu}]
+  if {$x > $core_x0 + 0.5 && [lsearch -exact $row_starts $x] < 0} {
+    lappend row_starts $x
+  }
+}
+foreach x [lsort -real $row_starts] {
+  set first [expr {$x + 0.1}]
+  set from_pattern [expr {fmod($first - $core_x0 - $pattern_offset, $strap_pitch)}]
+  set prev_end [expr {$first - $from_pattern + 0.504}]
+  set next_start [expr {$first + $strap_pitch - $from_pattern}]
+  if {$prev_end > $x + 0.2 || $next_start - $x <= 1.0} {
+    continue
+  }
+  set start [expr {max($first, $prev_end + 0.4)}]
+  if {$start + 0.504 + 0.4 > $next_start} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {$start - $core_x0}] -number_of_straps 1
+}
+
 # Join the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
