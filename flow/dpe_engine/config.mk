@@ -66,6 +66,8 @@ export CLOCK_STRAP_CHANNEL = 4
 # The hold repair after those moves mends only what they broke: the flow's
 # margin of 10 ps put in 2,060 hold buffers for 19 ends that missed
 export SUPPLY_HOLD_MARGIN = 2
+# Slew on the routed wires is repaired in the same stage, to this margin in %
+export SUPPLY_SLEW_MARGIN = 10
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(CTS_TOOL_ARGS) \

@@ -145,6 +145,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
+# Repair slew on the extracted route
+# The repair after global routing keeps a wide margin, but a long channel net
+# can still come out longer once routed: a trial engine read 182.8 ps at an
+# AND5 input at sign-off against 160 ps, on a 61 um net along a memory
+# channel. Only the nets over SUPPLY_SLEW_MARGIN (%) under the limit change.
+repair_design -slew_margin $::env(SUPPLY_SLEW_MARGIN) -cap_margin 10
 repair_timing -hold -hold_margin $::env(SUPPLY_HOLD_MARGIN) -verbose
 set locked {}
 foreach inst [$block getInsts] {
@@ -174,7 +181,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Supply moves: hold repair added or changed $changed cells"
+puts "Supply moves: slew and hold repair added or changed $changed cells"
 global_route -end_incremental
 detailed_route {*}$route_args
 orfs_write_db $results/5_2_route.odb
