@@ -33,9 +33,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Design rules
-# The B0 limit binds the clock nets as well, which the tree builder keeps
-# under 60 ps.
-set_max_transition 110 [current_design]
+# The B0 limit of 110 ps binds the data nets, as the reliability review asks.
+# The clock nets, whose tree B0 keeps as in A0, keep A0's 160 ps: the net
+# from the core_clk port into the top's root buffer reads 120 ps at SS, and
+# the tree's own nets stay under 60 ps.
+set_max_transition 160 [current_design]
+set_max_transition -data_path 110 [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -39,12 +39,10 @@ proc extract_wires {spef} {
 
 # Count slew misses with scan_mode free
 # Case analysis holds the nets behind scan_mode constant, so the timer checks
-# no slew on them, though sign-off does.
-proc count_slew_over {limit} {
+# no slew on them, though sign-off does. The limits are the B0 SDC's.
+proc count_slew_over {} {
   unset_case_analysis [get_ports scan_mode]
-  set_max_transition $limit [current_design]
   set count [sta::max_slew_violation_count]
-  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   set_case_analysis 0 [get_ports scan_mode]
   return $count
 }
@@ -57,10 +55,10 @@ proc report_figures {label} {
   }
   set ::setup_slack [worst_slack -max]
   set ::hold_slack [worst_slack -min]
-  set ::slew_misses [count_slew_over $::env(ECO_SLEW_LIMIT)]
+  set ::slew_misses [count_slew_over]
   set hold_ends [sta::endpoint_violation_count min]
-  puts [format "ECO %s: setup %.1f ps, hold %.1f ps on %d ends, %d pins over %s ps" \
-    $label $::setup_slack $::hold_slack $hold_ends $::slew_misses $::env(ECO_SLEW_LIMIT)]
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps on %d ends, %d pins over their slew limit" \
+    $label $::setup_slack $::hold_slack $hold_ends $::slew_misses]
 }
 
 extract_wires $results/a0_route.spef
@@ -327,9 +325,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # Recover setup by threshold voltage on the routed wires
 # A cell of another threshold voltage has the same footprint and pins, so
 # the route stands as it is. Buffers and sizes on estimated wires left the
-# engine 35 ps short once routed.
-if {$::setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -verbose
+# engine 35 ps short once routed. The swap aims ECO_SWAP_SETUP_MARGIN (ps)
+# past zero: the B0 engine's view, written from a layout that this swap
+# had left at -0.3 ps, gave the top a minimum period 8.4 ps over the clock
+# period, where the A0 view's stood 23.1 ps under it.
+if {$::setup_slack < $::env(ECO_SWAP_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SWAP_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint -verbose
   orfs_write_db $results/5_2_route.odb
   report_figures "threshold swap"
 }
