@@ -98,7 +98,7 @@ switch and no second domain.
      - straps
    * - ``dpe_top``
      - VDD and VSS on M9, vertical, across the die
-     - 1.6 um wide, one of each rail every 11.25 um
+     - 2.0 um wide, one of each rail every 7.5 um
    * - ``dpe_engine``
      - VDD and VSS on M6, horizontal, across the engine
      - 0.288 um wide, one of each rail every 4.32 um
@@ -108,11 +108,13 @@ M8 and M9 of the top carry power only. The top's M7 straps (0.544 um every
 
 You feed the block at bumps on its M9 straps. The drop analysis assumes a
 16 um square pad on each rail every 45 um in both directions, the VSS array
-offset from the VDD array by half a pitch, which gives 160 pads on each rail.
-Each pad covers at least one M9 strap of its net. The feed points stand on
-the straps under each pad, 3,200 on VDD and 3,040 on VSS, and are listed in
-signoff/dpe_top.bumps.toml. If your bump plan differs, the top's drop figure
-does not hold and must be measured again.
+offset from the VDD array by half a pitch, and one more column a quarter
+pitch in from an east or west edge where a rail's array ends more than half
+a pitch from it, which gives 168 pads on each rail. Each pad covers two M9
+straps of its net. The feed points stand on the straps under each pad, 2,688
+on VDD and 2,562 on VSS, and are listed in signoff/dpe_top.bumps.toml, which
+``make bumps`` writes from the routed top. If your bump plan differs, the
+top's drop figure does not hold and must be measured again.
 
 The static IR-drop limit of 2% per rail is shared between the levels,
 because their drops add:
@@ -340,6 +342,9 @@ Revisions A0 and B0
    * - max transition on data nets
      - 160 ps
      - 110 ps
+   * - max transition on clock nets
+     - 160 ps
+     - 160 ps, the tree being A0's
    * - outline, pins, grid, macros, flip-flops and clock tree
      - as built
      - unchanged

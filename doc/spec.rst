@@ -726,7 +726,8 @@ over its first sites, unless a strap of the pattern lies within 1 um, so that
 the cells at the row's start are not fed along the rails alone. The vias onto the macros' 96 nm M4 bars have a 72 nm M4
 pad, because a pad as tall as the bar is an even multiple of the M4 width,
 which the kit's rules forbid. The top routes signals on M2 to M7 and keeps M8 and M9 for
-power. Its M8 and M9 straps cover the die, reach the engines' M6 pins and the
+power. Its M8 and M9 straps, 2.0 um wide (the layers' widest) with one of each
+rail every 7.5 um, cover the die, reach the engines' M6 pins and the
 spine's own grid through M7, and are fed at bumps on M9 at most 45 um apart on
 each rail. Each rail's array is offset from the other's by half a pitch, and
 a rail whose array ends more than half a pitch from the east or west die edge

@@ -16,10 +16,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 
 # Build the mesh over the die
 # M7 crosses every M6 strap of the engines and the spine. M8 and M9 carry power only, and each
-# 16 um bump covers at least one M9 strap of its net.
+# 16 um bump covers two M9 straps of its net. They take the layers' widest rule (2.0 um) every
+# 7.5 um, which divides the bump pitch as 11.25 um did: at 1.6 um every 11.25 um the flat drop
+# analysis of 1e99b3c read 13.5 mV of VSS drop in the top's grid alone, at an engine's entry by
+# the north edge, against 10.1 mV (1.6%).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 11.25 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 11.25 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.75 -pitch 7.5 -offset 2.0
 
 # Join the layers
 # The V6 and V8 arrays need a wider cut pitch than the default, or their spacing rules fail.
