@@ -314,3 +314,40 @@ four threads, listed 33 one-pin nets without a wire and no net of two or
 more pins without one, while the route check counted 330 and 334 nets on
 two runs; what the other nets lack was not traced. The top's ECO, which
 needs the engine's B0 views, was not run on the closed A0.
+
+Changes after the whole run of 1e99b3c
+--------------------------------------
+
+Largest move. The B0 top of 1e99b3c failed ``largest_move`` with
+``load_slew35605`` 7.614 um from its A0 site (``make eco-checks-top``). The
+ECO log shows the legalizer's own warning that it moved that one cell over
+12 rows since no place was free nearer, after the slew repair had grown it
+from ``BUFx6f_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_SL``; the 3 um bound
+given to the legalizer does not hold where it finds no room. A first change
+put the grown cell back on its A0 site before legalizing, and the legalizer
+moved it the same 7.6 um. The stage now puts a cell that stands further than
+``ECO_MAX_MOVE`` from its A0 site back on that site in its A0 size, at the
+lowest threshold voltage of that footprint (``BUFx6f_ASAP7_75t_SL``). On the
+route of 1e99b3c (trial t8, 4 threads): 1 cell brought back, 1,350 cells
+added (1.49%), 630 resized, largest move 1.134 um (``load_slew26575``), hold
+buffers 3.11% of cell area; ``make eco-checks-top`` passes all three.
+
+Clock nets. The B0 SDCs set 110 ps on the whole design, so the top's
+``clkbuf_0_core_clk/A`` (120 ps at SS, on the net from the ``core_clk`` port
+into the root buffer, which B0 keeps as in A0) counted among the 32 slew
+misses. The reliability review's target is 110 ps on data nets; the SDCs now
+set 160 ps on the design and 110 ps on the data paths of every clock. The
+sign-off slew check of the same B0 top (trial t8) then counts 30 pins at SS,
+worst ``m_axis_tdata[73]`` at 157.7 ps, and no clock pin.
+
+Minimum period. The B0 engine view of 1e99b3c gave the top a minimum period
+of 749.1 ps against 740.7 ps (-8.4 ps), with the ECO's own timing at
+-0.3 ps after its threshold swap, which aimed at zero. The swap now aims 20 ps
+past zero (``ECO_SWAP_SETUP_MARGIN``). On the engine with the row-start
+straps (trial e15b, runs/engine-closure.rst), whose A0 view has 0.64 ps in
+hand, the ECO's round left -61.5 ps at SS (-4.2 ps before it), and the swap
+reached -8.6 ps; that B0 view's minimum period is 759.0 ps (-18.3 ps). The
+B0 engine's own sign-off of that trial reads slack 36 of 36 passed, and slew
+23 pins over 110 ps at SS (worst ``rebuffer15832/A`` 156.5 ps), 10 at TT and
+7 at FF. The round's loss comes from the nets that it routes again after its
+slew buffers; no trial of a second round or of a wire rule was run.

@@ -276,3 +276,56 @@ a strap: the grid in the luma channels is the next cause to mend. The B0 ECO
 on e4's A0 ran through its route check (149 cells added, 101 resized, largest
 move 0.54 um) and B0's sign-off read setup +7.8 ps and hold +4.6 ps, with 6
 pins over B0's 110 ps slew limit (worst 118.4 ps).
+
+Row-start straps and routed slew repair
+---------------------------------------
+
+Cause. In the whole run of 1e99b3c the three worst VDD nodes were
+``clkbuf_leaf_0_core_clk`` (229.878, 80.19), a row-end cell beside it and a
+filler, all on the first sites of a row that starts at the luma memory's
+east halo (229.338 um). The solver's current file shows the drop on the M1
+and M2 rails between the first M5 VDD strap of the pattern east of the row
+start (231.401 um) and the buffer: 2.1 mV of the 2.73 mV. The pattern's
+straps west of the row start (228.161 um) stand over the halo, where there
+are no rails to reach. The next worst nodes stood in the same way at the row
+starts beside tile-store banks (``sram_clock_buf18480`` at 64.638 um,
+2.34 mV) and at the sample memory (2.31 mV, its own bars).
+
+Fix. ``flow/dpe_engine/pdn.tcl`` gives each row that starts east of a macro
+an M5 VDD and VSS pair over its first sites, unless a pattern pair already
+covers them, keeping at least 0.4 um from the pattern. The memories' pins
+face west, so the pairs stay off their pin edges.
+
+.. list-table:: Trials at 8 threads
+   :header-rows: 1
+
+   * - trial
+     - change
+     - sign-off
+   * - e15
+     - row-start pairs, full engine sign-off
+     - VDD 0.37% (2.31 mV) and VSS 0.37% (2.32 mV), worst at the sample
+       memory; DRC, LVS, clocks and slack pass (setup +9.7 ps, hold +10.3 ps);
+       slew fails on 2 pins at SS, ``_103779_/A`` 182.8 ps and
+       ``_096878_/E`` 169.2 ps against 160 ps; wire length 600,900 um
+       against 582,320 um in 1e99b3c
+   * - e15b
+     - e15 with slew repaired on the extracted route in the supply stage
+       (``SUPPLY_SLEW_MARGIN`` 10%)
+     - slack, slew, clocks pass (setup +6.2 ps, hold +10.3 ps); VDD and VSS
+       0.37%
+
+The two slew pins of e15 sit on 60 um nets along the channel between two
+tile-store banks, driven from the bottom row and read near the middle of the
+engine; the repair after global routing had estimated them short. The supply
+stage's repair found 6 such nets (7 buffers, 2 resized).
+
+Cost. Any change to the grid moves the placement. The engine's setup margin
+went from +24.7 ps (1e99b3c) to +9.7 ps (e15) and +6.2 ps (e15b) at
+sign-off, and the engine view of e15b gives the top a minimum period of
+740.06 ps against the 740.7 ps clock, 0.64 ps in hand, where the view of
+1e99b3c had 23.1 ps. The B0 ECO on e15b left the ECO's own setup at -8.6 ps
+after its threshold swap (from -61.5 ps after its round), and that B0
+view's minimum period is 759.0 ps: see runs/eco-b0.rst. The drop is met and
+the A0 engine signs off on slack; the B0 engine margin is the price, and is
+listed under the B0 top's slack.
