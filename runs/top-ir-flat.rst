@@ -363,3 +363,68 @@ off the die. The engine share, measured from each engine's entry vias to its
 worst cell, stays near 0.7% on both rails against 0.4%; the engine's own
 check, fed at its M6 pins, reads 0.433% and 0.392%. ``make flat-ir`` still
 fails, so the IR tool rows have no passing stand-in.
+
+Wider M8 and M9 straps
+----------------------
+
+Cause. In the flat analysis of 1e99b3c the VSS drop in the top's grid alone
+reached 13.48 mV at u_engine4's entry vias by the north edge, and the binned
+map of the solver's voltages showed the drop highest at each engine's east
+side, over the line and sample memories, and along the die's east edge. The
+M8 and M9 straps were 1.6 um wide, one of each rail every 11.25 um, and carry
+power only: the top routes signals up to M7. The kit's widest M8 and M9 rule
+is 2.0 um.
+
+Fix. ``flow/dpe_top/pdn.tcl`` lays M8 and M9 at 2.0 um, one of each rail
+every 7.5 um (spacing 1.75 um), which divides the 45 um bump pitch as 11.25
+um did; each 16 um pad now covers two M9 straps of its net.
+``make bumps`` wrote the feed points again from the routed top of the trial
+(2,688 on VDD and 2,562 on VSS, 168 pads on each rail), and
+signoff/dpe_top.bumps.toml is that file.
+
+Trial e16: the top built on the engine of trial e15 (row-start straps, runs/
+engine-closure.rst), at 8 threads, then ``make flat-ir`` with both levels'
+power from sign-off's power check.
+
+.. list-table:: Flat static drop at SS, trial e16
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - limit
+   * - total
+     - 8.16 mV, 1.30% (1e99b3c: 1.85%)
+     - 9.44 mV, 1.50% (2.27%)
+     - 2%
+   * - engine share
+     - 3.62 mV, 0.58% (0.75%)
+     - 3.97 mV, 0.63% (0.70%)
+     - 0.4%
+   * - top share, engine entry vias
+     - 5.82 mV, 0.92% (1.53%)
+     - 7.86 mV, 1.25% (2.14%)
+     - 1.6%
+   * - top share, top's own cells
+     - 1.97 mV
+     - 1.88 mV
+     - 1.6%
+
+The total and the top's share now meet their limits on both rails. The
+engine share still fails: its worst cells are the line and sample memories on
+each engine's east side, 3.1 to 4.0 mV over their engine's entry vias. The
+same engine alone, fed over the whole length of its 34 M6 pin shapes, reads
+0.37% on both rails. In the flat view it is fed only where the top's M7
+straps (0.544 um, every 5.4 um) cross those pins, and the M6 straps carry the
+current sideways between crossings. By these figures the locked split of
+0.4% for the engine and 1.6% for the top does not fit this design: the
+top's grid takes 0.92% and 1.25% and the engines 0.58% and 0.63%, within the
+2% per rail in all. The limits stay as locked, and the flat-ir row stays
+open with that reason.
+
+The top's trial sign-off of e16 (``--only power,ir,slack,electrical``) passed
+slack (36 of 37 items, the other being the stale shift-mode hold row),
+electrical and power. Its IR items passed too, at 0.29% and 0.27%, but that
+run found no engine report yet and counted the engines at 0 W, so it is no
+figure for the top's drop; the run with the engines' power is in the whole
+run's records.
