@@ -12,7 +12,7 @@ TOP_B0 := build/dpe_top_b0
 # The threshold swap on the routed wires, which changes no footprint, aims
 # 20 ps past zero, so that the engine's view keeps a margin for the top.
 ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=1 ECO_MAX_MOVE=3 \
-	ECO_SWAP_SETUP_MARGIN=20
+	ECO_SWAP_SETUP_MARGIN=20 ECO_WIDE_RULE=2
 
 # Repair options that only the layout tool knows
 ECO_TOOL_OPTIONS := tools/eco_options.tcl

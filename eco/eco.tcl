@@ -144,6 +144,39 @@ proc layout_snapshot {} {
   return [list $cells $pins]
 }
 
+# Put the kept cells that stand too far from their A0 sites back
+# Each goes back in its A0 size at the lowest threshold voltage of that
+# footprint; the names of those brought back are returned.
+proc bring_back {original_cells round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set returned {}
+  dict for {name cell} $original_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign $cell master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu <= $::env(ECO_MAX_MOVE)} {
+      continue
+    }
+    set fast [regsub {_(R|L|SL)$} $master {_SL}]
+    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
+      set fast $master
+    }
+    if {[[$inst getMaster] getName] ne $fast} {
+      $inst swapMaster [[ord::get_db] findMaster $fast]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    puts "ECO: round $round, $name back at its A0 site as $fast"
+    lappend returned $name
+  }
+  puts "ECO: round $round, [llength $returned] cells brought back to their A0 sites"
+  return $returned
+}
+
 # Bar inverters from the repair
 # The floorplan check follows a scan chain through buffers only.
 set_dont_use [concat $::env(DONT_USE_CELLS) INV* CKINV*]
@@ -189,51 +222,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Bring back the cells that a repair carried off
   # The slew repair places a driver that it makes larger in room nearby,
   # which took one buffer of the top 7.6 um from its A0 site, and the
-  # legalizer found no nearer room for the larger cell. A cell that stands
-  # further from its A0 site than ECO_MAX_MOVE goes back to that site in
-  # its A0 size, at the lowest threshold voltage of that footprint.
-  set dbu [$block getDbUnitsPerMicron]
-  set returned 0
-  dict for {name cell} $original_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    lassign $cell master x y orient
-    lassign [$inst getLocation] new_x new_y
-    if {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu <= $::env(ECO_MAX_MOVE)} {
-      continue
-    }
-    set fast [regsub {_(R|L|SL)$} $master {_SL}]
-    if {[[ord::get_db] findMaster $fast] eq "NULL"} {
-      set fast $master
-    }
-    if {[[$inst getMaster] getName] ne $fast} {
-      $inst swapMaster [[ord::get_db] findMaster $fast]
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    puts "ECO: round $round, $name back at its A0 site as $fast"
-    incr returned
-  }
-  puts "ECO: round $round, $returned cells brought back to their A0 sites"
+  # legalizer, finding no room for a larger cell at its site, moves it as
+  # far as it must. A cell that stands further from its A0 site than
+  # ECO_MAX_MOVE, before or after the legalizer, goes back to that site in
+  # its A0 size, at the lowest threshold voltage of that footprint, and the
+  # legalizer places it from there.
+  bring_back $original_cells $round
 
   # Place the new and resized cells
-  # Every other cell is locked for the legalizer and released after it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} {
-      continue
+  # Every other cell is locked for the legalizer and released after it. A
+  # kept cell that the legalizer carries too far is brought back and the
+  # legalizer runs again, three times in all; what the last leaves stands,
+  # and the move check counts it.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} {
+        continue
+      }
+      if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-    if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    detailed_placement -max_displacement $::env(ECO_MAX_MOVE)
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
-  }
-  detailed_placement -max_displacement $::env(ECO_MAX_MOVE)
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    if {$pass == 3 || ![llength [bring_back $original_cells $round]]} {
+      break
+    }
   }
   check_placement -verbose
 
@@ -320,6 +339,60 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$::slew_misses == 0 && $::setup_slack >= 0 && $::hold_slack >= 0} {
     break
   }
+}
+
+# Widen the wires of the nets that still miss slew
+# Where the repair can put no buffer, as on the top's north output wires over
+# the middle engine, a wire twice as wide has about half the resistance. The
+# nets over their limit after the round, save the clock nets and those kept
+# as in A0, get ECO_WIDE_RULE times the layers' width and spacing and are
+# routed again.
+if {$::slew_misses > 0 && [env_var_exists_and_non_empty ECO_WIDE_RULE]} {
+  create_ndr -name ECO_WIDE -width "*$::env(ECO_WIDE_RULE)" -spacing "*$::env(ECO_WIDE_RULE)"
+  unset_case_analysis [get_ports scan_mode]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_mode]
+  set wide {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set ports [get_ports -quiet $pin]
+    if {[llength $ports]} {
+      set nets [get_nets -quiet -of_objects $ports]
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    }
+    foreach sta_net $nets {
+      set net [$block findNet [get_full_name $sta_net]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        continue
+      }
+      if {[lsearch -exact $wide [$net getName]] < 0} {
+        lappend wide [$net getName]
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach name $wide {
+    set net [$block findNet $name]
+    assign_ndr -ndr ECO_WIDE -net $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [llength $wide] nets over their slew limit routed again with the wide rule"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  orfs_write_db $results/5_2_route.odb
+  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set count [regexp -all {violation type} [read $report]]
+  close $report
+  if {$count} {
+    error "ECO: the wide rule's route left $count router violations, see eco_route_drc.rpt"
+  }
+  extract_wires $results/5_2_route.spef
+  report_figures "wide wires"
 }
 
 # Recover setup by threshold voltage on the routed wires
