@@ -249,10 +249,22 @@ foreach round {1 2 3} {
   # registers launch keep more slack than the enable after the delay: in the
   # trial that delayed the collector's output gate in each of three rounds,
   # its enable came to -4.0 ps and its registers' output paths to -21.7 ps.
+  # A late gate of a slower threshold voltage first takes the fastest one of
+  # its footprint, whose enable setup is about 29 ps shorter at SS for ICGx1
+  # (42 against 71 ps): the build of af27689 left the collector's output gate
+  # at -13.0 ps with its clock kept, since its registers launch with 24.8 ps.
   foreach inst [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set enable [get_pins -quiet [get_full_name $inst]/ENA]
     set slack [get_property $enable slack_max]
     if {$slack eq "" || $slack >= $::env(ROUTE_REPAIR_SETUP_FLOOR)} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    set fast [regsub {_(R|L)$} $master {_SL}]
+    if {$fast ne $master && [llength [get_lib_cells -quiet */$fast]]} {
+      replace_cell $inst [lindex [get_lib_cells */$fast] 0]
+      puts "Route repair: round $round, [get_full_name $inst] enable at [format %.1f $slack] ps,\
+        $master swapped for $fast"
       continue
     }
     set launch [launch_slack [gated_registers [sta::sta_to_db_inst $inst]]]
