@@ -351,3 +351,29 @@ B0 engine's own sign-off of that trial reads slack 36 of 36 passed, and slew
 23 pins over 110 ps at SS (worst ``rebuffer15832/A`` 156.5 ps), 10 at TT and
 7 at FF. The round's loss comes from the nets that it routes again after its
 slew buffers; no trial of a second round or of a wire rule was run.
+
+Wide rule for the nets that stay over 110 ps
+--------------------------------------------
+
+Trial t9: the top of trial e16 (wider M8 and M9 grid) with the B0 engine
+views of trial e15b, ``make eco-top THREADS=3`` with 31f8953's stage.
+
+- The legalizer itself moved ``rebuffer13439``, grown in place, by 6.2 um
+  (``DPL-9537``); brought back in its A0 size it was moved 5.8 um again. With
+  the loop of 31f8953 the largest move is 2.970 um (``make eco-checks-top``:
+  largest move, 1.72% cells added and 4.08% hold buffers all pass).
+- After the round the ECO counted 22 pins over 110 ps; the 20 nets under
+  them, routed again at twice the layers' width and spacing, left 10. Setup
+  went from -3.0 ps to +9.1 ps after the threshold swap.
+- Sign-off of that B0 top (``--only electrical,slack``) counts 39 pins over
+  110 ps at SS and 1 at TT, worst ``clkbuf_4_0_0_core_clk/A`` at 133.4 ps,
+  then ``load_slew26518/A`` at 130.6 ps; min_period fails at -18.3 ps from the
+  B0 engine view of e15b; setup +7.6 ps and hold +5.9 ps are met.
+
+The sign-off's timer applies the SDCs' ``-data_path`` limit to the pins of the
+propagated clock trees as well: three tree buffers' inputs (133.4, 117.9 and
+114.5 ps) are among the 39, where the limit meant for them is 160 ps. With
+propagated clocks the timer does not tell those pins from data pins, so the
+data-net limit of the requirements cannot be written for it apart from the
+clock nets. No B0 top without the wide rule was signed off on the same A0,
+so the rule's gain at sign-off is not measured.

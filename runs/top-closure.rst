@@ -204,3 +204,56 @@ counts a clock gate's enable under the setup floor (10 ps) as late.
      - +19.9 ps, +11.3 ps (3,883 cells; the skid gate's clock delayed once)
      - slack, electrical and clocks pass (``signoff run --only
        slack,electrical,clocks``)
+
+Late clock-gate enable from a port (build of af27689)
+-----------------------------------------------------
+
+Failing lines, from the flow's own timing of the whole run's routed top
+(``build/dpe_top/final_paths.txt``) and from its sign-off::
+
+    Startpoint: m_axis_tready (input port clocked by core_clk)
+    Endpoint: u_collector.u_output_gate.u_icg
+     644.82  644.82   clock network delay (propagated)
+     300.00  944.82 ^ input external delay
+    ...
+     524.06 1264.76   clock network delay (propagated)
+     -72.00 1170.76   library setup time
+             -14.97   slack (VIOLATED)
+
+    fail setup/func/SS: -0.014867 ns (at least 0), m_axis_tready to u_collector.u_output_gate.u_icg/ENA; 4 of 55747 endpoints miss
+
+Diagnosis. The port's budget starts at the register mean (644.8 ps at SS);
+the gate is clocked 120 ps earlier, and the RVT gate's enable setup is 72 ps.
+The routed repair's rule kept the gate's clock (``Route repair: round 3,
+u_collector.u_output_gate.u_icg enable at -13.0 ps, its registers launch at
+24.8 ps, clock kept``), because a 28 ps delay would have left the registers'
+launch paths short. The trial of the same grid on the previous engine (e16)
+had met setup at +14.6 ps: the miss follows the layout.
+
+Fix (64a207c). A late gate first takes the SLVT cell of its footprint, whose
+enable setup at SS is 42 ps against 71 ps for ``ICGx1`` at 40 ps slews; a gate
+that is still late after that is delayed as before. Trial t10: ``make
+route-repair-top THREADS=4`` on a copy of the whole run's route, then sign-off
+``--only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup at SS
+     - hold at FF
+     - slew over 160 ps
+   * - af27689, whole run
+     - -14.9 ps (4 endpoints)
+     - met
+     - none
+   * - t10, gates swapped
+     - +13.6 ps
+     - +12.3 ps
+     - 1 pin, ``rebuffer41743/A`` at 163.2 ps
+
+Both collector gates were swapped in round 1; round 2 then delayed both
+clocks, and round 3 delayed the skid gate's again. The slew pin was left by
+the third round's repair, which added 1,060 cells; the rounds end at three.
+The trial ran at 4 threads, not the 8 of the whole run, so its layout is not
+the one that a whole run of 64a207c would make.
