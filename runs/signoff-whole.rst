@@ -578,3 +578,73 @@ pins (worst ``m_axis_tdata[73]`` at 155.7 ps), min_period by 8.4 ps from the
 B0 engine view, shift-mode hold by 3.8 ps at FF on 16 endpoints, IR as in A0,
 and levels, since the B0 engine fails. ``make equiv-eco`` proved B0
 equivalent to A0 at both levels (eqcheck, exit 0).
+
+Run of af27689
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit af27689 beside the lock folder, from 16:16. Before the top's sign-off
+began, the clone was brought to cc2a84b, which changes signoff/pending and
+records under runs/ alone: the flow's report of the routed top had shown the
+functional setup miss below, and its row was added. The B0 layouts were built
+beside the A0 own scripts with ``make eco-engine eco-top THREADS=8`` in the
+same clone, which ``signoff-b0`` then found up to date. By the files' times,
+the engine's layout was written at 16:20 and the top's at 16:35, the engine's
+sign-off ended at 16:53 and the top's at 18:21.
+
+The A0 verdicts::
+
+    SIGNOFF PASS dpe_engine: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+    SIGNOFF OPEN dpe_top (not signed off): 27 passed; open: ir, slack; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Engine
+~~~~~~
+
+The engine signs off. Setup +6.2 ps at SS and hold +10.3 ps at FF, as in the
+flow's report and in trial e15b, which this build repeats exactly
+(runs/engine-closure.rst). The drop reads 0.367% on VDD and 0.368% on VSS,
+both at the sample memory (``u_merge.u_samples.u_macro``); the worst slew is
+155.7 ps at ``load_slew24306/A`` against 160 ps; port-register skew 28.8 ps
+against 37.0 ps at SS; DRC (258 rules), LVS, equivalence, the RTL check,
+gate-level simulation and the mutants pass.
+
+Top
+~~~
+
+Hold +12.3 ps, shift-mode setup and hold, slew (worst 155.6 ps at
+``load_slew25928/A``), port-register skew (core_clk 29.8 ps against 37.0 ps,
+axil_clk 5.5 ps, noc_clk 8.8 ps), clock slew, DRC, LVS, equivalence, levels
+(the engine passes) and the mutants pass. The engine view's minimum period
+passes with 0.6 ps in hand. The misses::
+
+    fail setup/func/SS: -0.014867 ns (at least 0), m_axis_tready to u_collector.u_output_gate.u_icg/ENA; 4 of 55747 endpoints miss, by 0.01922 ns in all
+    fail drop/VDD: 4.5646 % (at most 1.6), 28.8 mV at u_engine5 (758.22, 277.743)
+    fail drop/VSS: 4.5135 % (at most 1.6), 28.4 mV at u_engine1 (453.368, 73.953)
+
+The setup miss and the trial of its fix are in runs/top-closure.rst. The
+drop check still injects each engine's current at its pin-shape middles
+('tool:' row); with the 2.0 um M8 and M9 straps it reads 4.56% and 4.51%
+where 1e99b3c read 6.12% and 6.58%.
+
+Own scripts
+~~~~~~~~~~~
+
+The four-state runs, the scan shift simulation of every chain, the
+scan-input proof and the targets passed (SLVT 11.79% engine, 10.85% top,
+11.64% of the block). Flat timing passed in shift at both corners and in the
+functional mode at FF (hold +10.3 ps, core_clk balance 33.0 ps, SRAM clock
+lead 33.5 ps within 25 to 35 ps, ``axil_clk_out`` offset 37.9 ps), and failed
+in the functional mode at SS on the core clock balance::
+
+    setup_slack_ps                    -17.4  ok    reported, dpe_top:slack pending
+    core_clk_insertion_top            650.9  ok    reported, mean of 26042 registers
+    core_clk_insertion_u_engine1      599.2  ok    reported, mean of 14599 registers
+    core_clk_insertion_u_engine0      638.8  ok    reported, mean of 14599 registers
+    core_clk_balance_ps                51.8  FAIL  at most 37.0, between group means
+
+The middle column of engines (1 and 4) is clocked 52 ps before the top's
+registers at SS, the west column 12 ps and the east 38 ps; in 1e99b3c the
+spread was 13.5 ps. The tree of this top was not traced further.
