@@ -17,8 +17,9 @@ the specification.
 
 Unless a row says otherwise, the figures below come from the routed build of
 commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The outline
-and the pins have not moved since. The whole sign-off of commit f703ffd gives
-the figures of the last section. The DEF of
+and the pins have not moved since. The whole sign-off of commit af27689 gives
+the figures of the last section, and the power grid and feed points are
+those of that commit. The DEF of
 both levels in that build has the same SHA-256 as the DEF that the whole
 sign-off run of commit 9257597 read (its ``report.json`` inputs), so the
 sign-off figures of that run describe this layout. The GDS files differ from
@@ -360,10 +361,9 @@ Nothing that you connect to moves between the revisions, so a floorplan made
 for A0 takes B0 without change. Replace every view of a level together,
 because the B0 netlist, SPEF and timing views hold the ECO's new cells.
 
-B0 has been built only from the A0 of commit 3bb564b, and the ECO of the
-closed A0 (commit f703ffd) stopped on its route check in the engine, so no
-B0 view of the closed A0 exists yet and ``make views-b0`` stops at its
-first input. The B0 figures are in the ECO record under runs/.
+B0 is built from the routed A0 of each level by ``make signoff-b0``; the
+whole sign-off run of commit af27689 built it at both levels. Its figures are
+in the whole-run record under runs/.
 
 Views and make targets
 ----------------------
@@ -463,11 +463,11 @@ GDS, which differs from this build's in its date stamps::
 What is not signed off
 ----------------------
 
-Neither revision is signed off. The open items are the rows of
-signoff/pending. The A0 figures below come from the whole sign-off of commit
-f703ffd, and the B0 figures from the ECO trial on the A0 of 3bb564b, unless
-a row says otherwise. Note that the timing-view figures in the sections
-above were taken on the build of 3bb564b, before the engine met setup.
+The A0 engine is signed off (SIGNOFF PASS in the whole run of commit
+af27689). The A0 top, B0 and the whole block are not. The open items are
+the rows of signoff/pending. The figures below come from the whole run of
+af27689. The timing-view figures in the sections above were taken on the
+build of 3bb564b and have not been read again from af27689.
 
 .. list-table::
    :header-rows: 1
@@ -475,44 +475,27 @@ above were taken on the build of 3bb564b, before the engine met setup.
    * - level and check
      - figure
      - reason
-   * - engine, slew
-     - 1 pin over 160 ps at SS, 162.0 ps
-     - a macro-channel net that detailed routing took about 40% beyond its
-       global-route guide
-   * - engine, clocks
-     - port-register skew 37.4 ps against 37.0 ps on 1 of 148 registers,
-       clock-pin slew 62.8 ps against 60 ps at TT on 1 pin
-     - the clock buffers were moved onto the supply straps to meet the IR
-       limit
-   * - top, shift-mode setup
-     - -118.1 ps at SS from ``scan_en`` to ``u_engine0/scan_en``
-     - the spine's ``scan_en`` distribution is a long buffer chain that the
-       repairs build in functional mode, and none times it in shift mode
-   * - top, slew
-     - 4 pins over 160 ps at SS, worst 259.2 ps at ``axil_clk_out``
-     - north port nets and the forwarded clock, about 150 um over the north
-       middle engine, where no buffer can stand
-   * - top, DRC
-     - 46 markers of M4.S.2
-     - a memory bar via at a bar's end stands 24 nm from the router's wire
-       to the memory pin beside it
+   * - top, functional setup
+     - -14.9 ps at SS from ``m_axis_tready`` into the collector's output
+       clock gate, 4 endpoints
+     - the gate is clocked 120 ps before the registers and the port's
+       budget starts at the registers; a change that gives such a gate the
+       SLVT cell met setup on the same route but is not yet in a whole run
    * - top, IR drop
-     - 6.11% VDD and 6.58% VSS against 1.6%; flat stand-in 4.20% VDD and
-       2.24% VSS against 2% (build of 3bb564b)
-     - the check's model of the engines, and in the flat view the strip
-       east of the last VDD bump column
-   * - top, levels
-     - engine FAIL
-     - follows from the engine rows above
+     - 4.56% VDD and 4.51% VSS against 1.6% ('tool:' row); flat stand-in
+       1.30% and 1.50% in all, 0.92% and 1.25% in the top's grid, engine
+       share 0.58% and 0.63% against 0.4%
+     - the check's model of the engines; in the flat view the engines are
+       fed only at the M7 crossings of their M6 pins
    * - flat timing of the top with the engines
-     - ``axil_clk_out`` more than 74.1 ps after the ``axil_clk`` registers;
-       shift-mode setup miss on ``scan_en``
-     - see the top's rows
+     - core_clk balance 51.8 ps at SS against 37.0 ps; the setup miss above
+     - the middle engines are clocked 52 ps before the top's registers
    * - B0, both levels
-     - engine setup -1.4 ps; 75 engine and 114 top pins over 110 ps; no B0
-       of the closed A0
-     - the ECO's own slew buffers on the memory write-data nets, and the
-       stage's route check on the closed A0
+     - slew over 110 ps; the top's minimum period from the B0 engine view
+       (759.0 ps against 740.7 ps); the top's setup as in A0; one ECO move of
+       3.240 um at the top
+     - memory pin nets kept as routed, the north port wires over the middle
+       engine, and the ECO's loss of setup where it routes nets again
 
 The mutants that survive the benches are listed in the record of mutant
 survivors under runs/. They are within the sign-off bars, and top survivor

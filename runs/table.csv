@@ -69,3 +69,5 @@ route-23,dpe_engine,signoff,25,0,10,0,0,11733,14601,76960,14599,0.112,signoff-wh
 route-23,dpe_top,signoff,8,0,-15,0,0,16597,,90794,,0.130,signoff-whole.rst
 eco-b0-1e99b3c,dpe_engine,signoff,8.5,,5.1,,,,,,,,signoff-whole.rst
 eco-b0-1e99b3c,dpe_top,signoff,8.7,,-3.8,,0,,,,,,signoff-whole.rst
+route-24,dpe_engine,signoff,6.2,0,10.3,0,0,11900,14601,79078,14599,0.118,signoff-whole.rst
+route-24,dpe_top,signoff,-14.9,-19.2,12.3,0,0,17288,,92666,,0.109,signoff-whole.rst
