@@ -648,3 +648,26 @@ in the functional mode at SS on the core clock balance::
 The middle column of engines (1 and 4) is clocked 52 ps before the top's
 registers at SS, the west column 12 ps and the east 38 ps; in 1e99b3c the
 spread was 13.5 ps. The tree of this top was not traced further.
+
+B0
+~~
+
+Before the B0 sign-offs the clone's signoff/pending was brought to the
+version of 5f1a683 (rows only); its build inputs stayed those of af27689.
+The B0 engine's ECO repeated trial e15b's: 152 cells added (0.19%), 108
+resized, largest move 1.728 um, hold buffers 1.39% of cell area, the ECO's
+own setup -61.5 ps after its round and -8.6 ps after the threshold swap. The
+B0 top's ECO added 977 cells (1.05%), resized 1,571, brought 14 cells back to
+their A0 sites before the legalizer, and left hold buffers at 3.60%, but the
+legalizer then moved ``load_slew30979`` by 3.240 um against 3 um (``make
+eco-checks`` fails it); its own setup stayed at -17.3 ps, the A0 top's miss.
+
+::
+
+    SIGNOFF OPEN dpe_engine_b0 (not signed off): 28 passed; open: electrical;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+The B0 engine met setup (+1.7 ps), hold (+5.3 ps with B0's 10 ps hold
+uncertainty) and its drop, and missed B0's 110 ps on 23 pins at SS (worst
+``rebuffer15832/A`` at 156.5 ps), 10 at TT and 7 at FF. The B0 top's
+sign-off had not ended when this record was written.
