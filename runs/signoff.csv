@@ -1,50 +1,50 @@
 name,figure,value
 dpe_engine,bench_lanes,1
 dpe_engine,bench_tile_cycles,11775
-dpe_engine,cell_area_um2,11733.3
+dpe_engine,cell_area_um2,11900.3
 dpe_engine,core_area_um2,42514.7
 dpe_engine,die_area_um2,43465.3
 dpe_engine,excepted_endpoints,0
 dpe_engine,exceptions,3
-dpe_engine,hold_slack_ns,0.01006
+dpe_engine,hold_slack_ns,0.010269
 dpe_engine,period_ns,0.7407
-dpe_engine,power_mw,164.804
-dpe_engine,setup_slack_ns,0.024744
+dpe_engine,power_mw,164.828
+dpe_engine,setup_slack_ns,0.006165
 dpe_engine,synth_cells,64457
 dpe_engine,tile_lane_cycles,11775
 dpe_engine,timed_endpoints,76697
-dpe_engine,wire_length_um,582318
+dpe_engine,wire_length_um,600933
 dpe_engine_b0,bench_lanes,1
 dpe_engine_b0,bench_tile_cycles,11775
-dpe_engine_b0,cell_area_um2,11747.4
+dpe_engine_b0,cell_area_um2,11914.2
 dpe_engine_b0,core_area_um2,42514.7
 dpe_engine_b0,die_area_um2,43465.3
 dpe_engine_b0,excepted_endpoints,0
 dpe_engine_b0,exceptions,3
-dpe_engine_b0,hold_slack_ns,0.00506
+dpe_engine_b0,hold_slack_ns,0.005269
 dpe_engine_b0,period_ns,0.7407
-dpe_engine_b0,power_mw,164.82
-dpe_engine_b0,setup_slack_ns,0.008471
+dpe_engine_b0,power_mw,164.849
+dpe_engine_b0,setup_slack_ns,0.001698
 dpe_engine_b0,synth_cells,64457
 dpe_engine_b0,tile_lane_cycles,11775
 dpe_engine_b0,timed_endpoints,76697
-dpe_engine_b0,wire_length_um,582423
+dpe_engine_b0,wire_length_um,601221
 dpe_top,bench_lanes,1
 dpe_top,bench_tile_cycles,11775
-dpe_top,cell_area_um2,16596.7
+dpe_top,cell_area_um2,17288
 dpe_top,core_area_um2,47869
 dpe_top,die_area_um2,319236
 dpe_top,excepted_endpoints,76
 dpe_top,exceptions,11
-dpe_top,hold_slack_ns,-0.014913
+dpe_top,hold_slack_ns,0.012335
 dpe_top,max_delays_ns,1.6498
 dpe_top,period_ns,0.7407
-dpe_top,power_mw,1005.47
-dpe_top,setup_slack_ns,0.007897
-dpe_top,synth_cells,57124
+dpe_top,power_mw,1005.28
+dpe_top,setup_slack_ns,-0.014867
+dpe_top,synth_cells,57441
 dpe_top,tile_lane_cycles,11775
 dpe_top,timed_endpoints,140705
-dpe_top,wire_length_um,1.51572e+06
+dpe_top,wire_length_um,1.53823e+06
 dpe_top_b0,bench_lanes,1
 dpe_top_b0,bench_tile_cycles,11775
 dpe_top_b0,cell_area_um2,16691.4
