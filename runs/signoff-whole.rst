@@ -669,5 +669,19 @@ eco-checks`` fails it); its own setup stayed at -17.3 ps, the A0 top's miss.
 
 The B0 engine met setup (+1.7 ps), hold (+5.3 ps with B0's 10 ps hold
 uncertainty) and its drop, and missed B0's 110 ps on 23 pins at SS (worst
-``rebuffer15832/A`` at 156.5 ps), 10 at TT and 7 at FF. The B0 top's
-sign-off had not ended when this record was written.
+``rebuffer15832/A`` at 156.5 ps), 10 at TT and 7 at FF.
+
+The B0 top's sign-off had not ended when this record was written. Its
+checks that had ended by then::
+
+    fail slew/func/SS: 66 pins over; worst load_slew25928/A 0.1556 ns (at most 0.11), load_slew25919/A 0.1478 ns (at most 0.11)
+    fail slew/func/TT: 4 pins over; worst load_slew25928/A 0.1305 ns (at most 0.11)
+    fail slew/func/FF: 2 pins over; worst load_slew25928/A 0.1193 ns (at most 0.11)
+    fail setup/func/SS: -0.007919 ns (at least 0), m_axis_tready to u_collector.u_output_gate.u_icg/ENA; 2 of 55747 endpoints miss
+    fail min_period/func/SS: -0.01832 ns (at least 0), u_engine0/core_clk; 6 of 6 endpoints miss
+
+The shift mode reads the same slew counts (67 pins at SS). The setup miss
+is A0's gate path, 7.0 ps less deep after the ECO; the minimum period is the
+B0 engine view's 759.0 ps. The B0 top's IR, DRC, LVS, levels and the
+remaining checks, ``make eco-checks`` as run by the make target, and ``make
+equiv-eco`` of this run were not recorded.
