@@ -682,6 +682,11 @@ checks that had ended by then::
 
 The shift mode reads the same slew counts (67 pins at SS). The setup miss
 is A0's gate path, 7.0 ps less deep after the ECO; the minimum period is the
-B0 engine view's 759.0 ps. The B0 top's IR, DRC, LVS, levels and the
-remaining checks, ``make eco-checks`` as run by the make target, and ``make
-equiv-eco`` of this run were not recorded.
+B0 engine view's 759.0 ps. By 20:05 the B0 top had also passed lock, size,
+structure, placement, bench, design, crossings, coverage, equivalence,
+parasitics, the RTL check, corners, grid, frozen (the A0 start's ports,
+pins, outline, clock tree and logic), macros, gate-level simulation, power,
+LVS, exceptions, clocks, constrained, sdc, the mutants and routing, and its
+IR check read 4.565% and 4.514% under the 'tool:' row. DRC, levels, goals,
+the verdict, ``make eco-checks`` as the make target runs it, and ``make
+equiv-eco`` of this run had not ended, and are not recorded.
