@@ -220,9 +220,11 @@ proc launch_slack {insts} {
 # round mends what the routed wires show. The rounds end when one adds no
 # cell, or when the limits hold with setup slack of at least
 # ROUTE_REPAIR_SETUP_FLOOR, which covers the difference between this
-# extraction and sign-off's.
+# extraction and sign-off's. A fourth round is allowed: on the route of
+# af27689 with the clock gates' threshold swap, the third round's buffers left
+# one pin at 163.2 ps, which only a round on their routed wires could see.
 set rerouted $port_nets
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   lassign [layout_snapshot] routed_cells routed_pins
   global_route -start_incremental
 
