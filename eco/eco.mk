@@ -24,7 +24,9 @@ eco_results = $(2)/eco_flow/results/asap7/$(1)/base
 # ECO, fill, GDS and export of a level
 # The routed A0 database and its constraints are copied into the B0 work
 # folder, the ECO script writes the B0 route there, and the flow's own fill,
-# final report and GDS merge follow as in A0.
+# final report and GDS merge follow as in A0. The final parasitics are then
+# extracted again with the cuts' resistance, as for A0, since the views and
+# the export are timed with them.
 # $(1) level, $(2) B0 folder, $(3) flow settings of the level
 define run_eco
 	@echo "== B0 ECO of $(1)"
@@ -38,6 +40,8 @@ define run_eco
 		run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco 2>&1 | tee $(2)/eco.log
 	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) \
 		do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds 2>&1 | tee -a $(2)/eco.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/extract_final.tcl RUN_LOG_NAME_STEM=extract_final OPENROAD_EXE=$(EXTRACT_EXE) 2>&1 | tee $(2)/extract.log
 	EXPORT_DIR=$(CURDIR)/$(2) EXPORT_STAGE=6_final EXPORT_NAME=final \
 		$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) $(3) \
 		run RUN_SCRIPT=$(CURDIR)/scripts/export_layout.tcl RUN_LOG_NAME_STEM=export_final 2>&1 | tee $(2)/export.log
@@ -46,8 +50,25 @@ endef
 
 # Timing and layout views of the B0 engine
 # As for A0, each corner is written in a session of its own from the final
-# SDC without its driving cells.
+# SDC without its driving cells and with the final extraction's parasitics,
+# and each view's clock-tree path is set to the mean insertion of the
+# registers on the engine's port paths, as the top's tree and the A0 views
+# take it.
 # $(1) level, $(2) B0 folder
+define run_eco_boundary
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_slow CORNERS=slow 2>&1 | tee $(2)/boundary_slow.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_fast CORNERS=fast 2>&1 | tee $(2)/boundary_fast.log
+	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/boundary_insertion.tcl RUN_LOG_NAME_STEM=boundary_typical CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee $(2)/boundary_typical.log
+	for corner in slow fast typical; do \
+		python3 scripts/clock_tree_path.py $(call eco_results,$(1),$(2))/$(1)_$$corner.lib core_clk \
+			$(call eco_results,$(1),$(2))/boundary_insertion_$$corner.txt; \
+	done
+endef
+
 define run_eco_views
 	@echo "== views of $(1) B0"
 	sed -i '/^set_driving_cell/d' $(call eco_results,$(1),$(2))/6_final.sdc
@@ -58,11 +79,13 @@ define run_eco_views
 	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
 		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee $(2)/abstract_typical.log
+	$(call run_eco_boundary,$(1),$(2))
 	cp $(call eco_results,$(1),$(2))/$(1).lef $(call eco_results,$(1),$(2))/$(1)_slow.lib \
 		$(call eco_results,$(1),$(2))/$(1)_fast.lib $(call eco_results,$(1),$(2))/$(1)_typical.lib $(2)/
 endef
 
-ECO_SCRIPTS := eco/eco.tcl $(ECO_TOOL_OPTIONS) $(TIMING_SETTINGS) scripts/export_layout.tcl
+ECO_SCRIPTS := eco/eco.tcl $(ECO_TOOL_OPTIONS) $(TIMING_SETTINGS) scripts/export_layout.tcl \
+	scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py
 
 .PHONY: eco eco-engine eco-top
 eco: eco-engine eco-top

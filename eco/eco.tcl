@@ -25,15 +25,28 @@ set_mode func
 # Time gates as sign-off does
 source $::env(ECO_TIMING_SETTINGS)
 
-# Read the routed wires as the final report does
+# Read the routed wires as the final extraction does
+# The layers above M7 take the extraction rules' resistance for the estimates
+# of new nets. The routed wires are extracted in a session of their own by
+# the script that writes A0's final parasitics, which gives the cuts the
+# kit's resistance: the layout tool's own extraction leaves it out, and the
+# B0 engine view of af27689, written from that extraction, gave the top a
+# minimum period of 759.0 ps where the same layout's sign-off met setup at
+# 740.7 ps with 1.7 ps to spare.
 if {[env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL]} {
   source $::env(PRE_FINAL_REPORT_TCL)
 }
-define_process_corner -ext_model_index 0 X
+set extract_script [file join [file dirname [info script]] .. scripts extract_final.tcl]
 
 proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) $::extract_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "ECO: the extraction wrote no $spef"
+  }
   read_spef $spef
 }
 
