@@ -69,15 +69,21 @@ define run_eco_boundary
 	done
 endef
 
+# The views are timed with the timing settings, which the flow's view step
+# reads only with the parasitics file: without them the B0 engine view of
+# fe3c8a8 gave a minimum period of 756.2 ps, against 730.7 ps from the same
+# session with them and from report_clock_min_period.
+VIEW_SETTINGS := LAYER_PARASITICS_FILE=$(CURDIR)/tools/view_parasitics.tcl
+
 define run_eco_views
 	@echo "== views of $(1) B0"
 	sed -i '/^set_driving_cell/d' $(call eco_results,$(1),$(2))/6_final.sdc
 	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
-		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow 2>&1 | tee $(2)/abstract_slow.log
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow $(VIEW_SETTINGS) 2>&1 | tee $(2)/abstract_slow.log
 	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
-		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast 2>&1 | tee $(2)/abstract_fast.log
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast $(VIEW_SETTINGS) 2>&1 | tee $(2)/abstract_fast.log
 	$(call flow_make,$(1),build/$(1)/synth.v,constraints/$(1)_b0.func.sdc,$(2)/eco_flow) \
-		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical \
+		do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typical $(VIEW_SETTINGS) \
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee $(2)/abstract_typical.log
 	$(call run_eco_boundary,$(1),$(2))
 	cp $(call eco_results,$(1),$(2))/$(1).lef $(call eco_results,$(1),$(2))/$(1)_slow.lib \
@@ -85,7 +91,7 @@ define run_eco_views
 endef
 
 ECO_SCRIPTS := eco/eco.tcl $(ECO_TOOL_OPTIONS) $(TIMING_SETTINGS) scripts/export_layout.tcl \
-	scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py
+	scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py tools/view_parasitics.tcl
 
 .PHONY: eco eco-engine eco-top
 eco: eco-engine eco-top
