@@ -113,6 +113,14 @@ define run_finish
 	$(call run_export,$(1),$(2),$(3))
 endef
 
+# Timing settings of the views
+# The flow's view step reads the parasitics file and no hook of its own, so
+# view_parasitics.tcl brings the timing settings along: without them laypnr
+# times the two inputs of a gate that carry one signal as switching together,
+# and a view's minimum period came out 4.6 ps (A0) to 25.5 ps (B0) over what
+# report_clock_min_period and sign-off read on the same layout.
+VIEW_SETTINGS := LAYER_PARASITICS_FILE=$(CURDIR)/tools/view_parasitics.tcl
+
 # Timing and layout views of a block
 # Each corner's view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output times. The
@@ -124,9 +132,9 @@ endef
 define run_abstract
 	@echo "== views of $(1) from $(5)"
 	sed -i '/^set_driving_cell/d' $(4)/results/asap7/*/base/$(5).sdc
-	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=slow 2>&1 | tee build/$(1)/abstract_slow.log
-	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=fast 2>&1 | tee build/$(1)/abstract_fast.log
-	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=typical \
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=slow $(VIEW_SETTINGS) 2>&1 | tee build/$(1)/abstract_slow.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=fast $(VIEW_SETTINGS) 2>&1 | tee build/$(1)/abstract_fast.log
+	$(call flow_make,$(1),$(2),$(3),$(4)) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=typical $(VIEW_SETTINGS) \
 		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' 2>&1 | tee build/$(1)/abstract_typical.log
 	$(if $(filter 6_final,$(5)),$(call run_boundary_insertion,$(1),$(2),$(3),$(4)))
 	cp $(4)/results/asap7/*/base/$(1).lef $(4)/results/asap7/*/base/$(1)_slow.lib \
