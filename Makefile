@@ -111,7 +111,7 @@ $(ENGINE_LEF): $(ENGINE)/views.inputs
 final-engine: $(ENGINE)/final.def
 
 $(ENGINE)/final.inputs: $(ENGINE)/synth.v FORCE
-	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py,$(FLOW_DONT_USE))
+	$(call record_inputs,$< constraints/dpe_engine.func.sdc $(wildcard flow/dpe_engine/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl tools/view_parasitics.tcl scripts/extract_final.tcl scripts/boundary_insertion.tcl scripts/clock_tree_path.py,$(FLOW_DONT_USE))
 
 $(ENGINE)/final.def: $(ENGINE)/final.inputs
 	$(call run_route,dpe_engine,$(ENGINE)/synth.v,constraints/dpe_engine.func.sdc)

@@ -69,12 +69,9 @@ define run_eco_boundary
 	done
 endef
 
-# The views are timed with the timing settings, which the flow's view step
-# reads only with the parasitics file: without them the B0 engine view of
-# fe3c8a8 gave a minimum period of 756.2 ps, against 730.7 ps from the same
-# session with them and from report_clock_min_period.
-VIEW_SETTINGS := LAYER_PARASITICS_FILE=$(CURDIR)/tools/view_parasitics.tcl
-
+# The views are timed with the timing settings (VIEW_SETTINGS): without them
+# the B0 engine view of fe3c8a8 gave a minimum period of 756.2 ps, against
+# 730.7 ps from the same session with them and from report_clock_min_period.
 define run_eco_views
 	@echo "== views of $(1) B0"
 	sed -i '/^set_driving_cell/d' $(call eco_results,$(1),$(2))/6_final.sdc
