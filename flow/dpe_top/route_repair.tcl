@@ -215,6 +215,93 @@ proc launch_slack {insts} {
   return $worst
 }
 
+# Mean rising arrival over clock pins at one scene
+proc mean_clock_arrival {pins clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "Route repair: no $clock arrival at [llength $pins] clock pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The engine view's clock-tree path at the slow corner
+# The view gives the mean insertion of the engine's port registers as its
+# clock-tree path; the first entry of the table is taken.
+proc engine_tree_path {} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "dpe_engine_slow.lib"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {timing_type : max_clock_tree_path;\s+cell_rise\([^)]*\) \{\s+values\("([-0-9.]+)} $text -> value]} {
+      return $value
+    }
+    error "Route repair: no clock-tree path of core_clk in $lib"
+  }
+  error "Route repair: no engine view among the slow libraries"
+}
+
+# Clock the engines on the top registers
+# The tree builder puts each engine's clock pin ahead of the top registers by
+# the view's clock-tree path, on estimated wires. Routed, the top registers'
+# tree is slower than the estimate and the engines' pins are not: in the
+# whole sign-off of af27689 flat timing read the top registers at 650.9 ps at
+# SS and the middle engines' registers at 599.1 ps, where the tree step had
+# them balanced (600.9 ps against 362 to 377 ps pins and a path of 229 ps in
+# the build of 34ac9ac). Each engine's clock pin gets a chain of the delay
+# buffer for the gap that the extracted wires show at SS: buffers are added
+# while the gap left is over half the delay that the last one added, as the
+# timer reads it. A fixed 28 ps a buffer overshot: the trial on the route of
+# 34ac9ac put 2 buffers on u_engine5 for a gap of 42.2 ps, and flat timing
+# then read its registers 39.6 ps after the top's. The links between the spine and the engines had over 70 ps of
+# setup and hold slack at both corners in flat timing, which covers a shift
+# of that size.
+proc delay_engine_clocks {} {
+  set tree_path [engine_tree_path]
+  set top_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk]] {
+    if {![regexp {^u_engine\d+/} [get_full_name $pin]]} {
+      lappend top_pins $pin
+    }
+  }
+  set top_mean [mean_clock_arrival $top_pins core_clk slow]
+  puts [format "Route repair: core_clk top registers at %.1f ps at SS over %d pins, engine clock-tree path %.1f ps" \
+    $top_mean [llength $top_pins] $tree_path]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_engine* [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/core_clk]
+    set arrival [mean_clock_arrival $pin core_clk slow]
+    set step $::env(ROUTE_REPAIR_GATE_DELAY_PS)
+    set count 0
+    while {$count < 4} {
+      set gap [expr {$top_mean - $tree_path - $arrival}]
+      puts [format "Route repair: %s/core_clk at %.1f ps, %.1f ps early after %d delay buffers" \
+        [$inst getName] $arrival $gap $count]
+      if {$gap < $step / 2.0} {
+        break
+      }
+      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_GATE_DELAY_CELL) -load_pins $pin \
+        -buffer_name engine_clock_delay -net_name engine_clock_delay
+      incr count
+      set later [mean_clock_arrival $pin core_clk slow]
+      set step [expr {max($later - $arrival, 1.0)}]
+      set arrival $later
+    }
+  }
+}
+
 # Repair, place and route in rounds
 # The new nets are timed from estimates until they are routed, so each later
 # round mends what the routed wires show. The rounds end when one adds no
@@ -227,6 +314,9 @@ set rerouted $port_nets
 foreach round {1 2 3 4} {
   lassign [layout_snapshot] routed_cells routed_pins
   global_route -start_incremental
+  if {$round == 1} {
+    delay_engine_clocks
+  }
 
   # Repair slew with scan_mode free
   # Sign-off checks the slew of the scan_mode tree, which the earlier
@@ -356,6 +446,57 @@ foreach round {1 2 3 4} {
       && [worst_slack -min] >= $::env(HOLD_SLACK_MARGIN)} {
     break
   }
+}
+
+# Widen the wires of the nets that still miss the slew limit
+# A north port wire over the middle engine can take no repeater, and the
+# spacing rule of the first round may not be enough: in the build of 34ac9ac
+# the input s_axis_tdata[40] still reached its buffer at 163.1 ps after four
+# rounds. Nets over 160 ps, save the clock nets, are routed again at twice
+# the layers' width and spacing, which about halves their resistance.
+if {$::slew_misses > 0} {
+  create_ndr -name route_repair_wide -width "*2" -spacing "*2"
+  unset_case_analysis [get_ports scan_mode]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set_case_analysis 0 [get_ports scan_mode]
+  set wide {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set ports [get_ports -quiet $pin]
+    if {[llength $ports]} {
+      set nets [get_nets -quiet -of_objects $ports]
+    } else {
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    }
+    foreach sta_net $nets {
+      set net [$block findNet [get_full_name $sta_net]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[lsearch -exact $wide [$net getName]] < 0} {
+        lappend wide [$net getName]
+      }
+    }
+  }
+  if {![llength $wide]} {
+    error "Route repair: $::slew_misses pins over 160 ps, and no data net found under them"
+  }
+  global_route -start_incremental
+  foreach name $wide {
+    set net [$block findNet $name]
+    assign_ndr -ndr route_repair_wide -net $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Route repair: [llength $wide] nets over 160 ps routed again with the wide rule: $wide"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  orfs_write_db $results/5_2_route.odb
+  extract_corners $results/5_2_route.spef
+  report_figures "wide wires"
 }
 
 # Check the route
