@@ -200,13 +200,15 @@ minimum periods are:
      - 445.5 ps
      - 453.2 ps
    * - ``dpe_engine_slow.lib``
-     - 744.2 ps
+     - 735.5 ps
      -
 
-The engine view's 744.2 ps is 3.5 ps over the core period. It comes from the
-engine flow's own report and is listed as open below. The top's view does not
-carry the engines' own minimum period, so it reads 723.7 ps, but the block
-needs 744.2 ps at SS until that item closes.
+The engine view's figure is that of the build of commit df22c1d, whose views
+are written with the timing settings that sign-off's timer follows; the
+views of earlier builds read up to 4.6 ps more on the same layout
+(740.06 ps in the whole run of ce4155e). The top's view does not carry the
+engines' own minimum period, so it reads 723.7 ps, but the block needs
+735.5 ps at SS.
 
 Resets
 ------

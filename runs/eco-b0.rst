@@ -377,3 +377,48 @@ propagated clocks the timer does not tell those pins from data pins, so the
 data-net limit of the requirements cannot be written for it apart from the
 clock nets. No B0 top without the wide rule was signed off on the same A0,
 so the rule's gain at sign-off is not measured.
+
+Extraction and views of B0
+--------------------------
+
+The B0 engine view's minimum period (759.0 ps on af27689) did not follow
+the B0 engine's own timing, and two causes were found.
+
+Extraction (fe3c8a8). The ECO timed its rounds, and the flow's final report
+wrote B0's ``6_final.spef``, with the layout tool's own extraction, which
+leaves out the cuts' resistance; A0's final parasitics come from
+scripts/extract_final.tcl, which counts it, as sign-off does. The ECO now
+extracts each routed round with that script in a session of its own, the B0
+stage extracts its final parasitics with it before the export and the views,
+and each B0 view gets the port registers' clock-tree path as A0's does.
+Trial on a copy of the engine of 34ac9ac (``make eco-engine THREADS=4``):
+the ECO's round read -25.9 ps where it had read -61.5 ps on the same A0
+(af27689), and the threshold swap reached +10.0 ps (aim +20 ps); 119 cells
+added, 104 resized, none moved.
+
+Timing settings of the views (ce4155e, then 6660533 for A0). That trial's
+slow view still gave a minimum period of 756.2 ps. A session of its own on
+the same B0 layout, parasitics and SDC gave 730.7 ps from
+``report_clock_min_period`` and from ``write_timing_model`` after the
+project's timing settings, and 756.2 ps from ``write_timing_model`` without
+them; the flow's view step reads no timing settings. On the A0 engine the
+same query reads 735.5 ps against the view's 740.06 ps. The views are now
+written with the settings (tools/view_parasitics.tcl through the flow's
+parasitics file); the B0 slow view of the trial then gave 730.70 ps.
+
+Both changes are in the B0 build of the whole run of ce4155e
+(runs/signoff-whole.rst); the A0 views with the settings (6660533) are not.
+
+Wide rule at the top
+--------------------
+
+In the whole run of ce4155e the top's ECO counted 67 pins over 110 ps before
+its round, 69 after it, and 48 after the 65 nets over the limit were routed
+again with the wide rule. The router warned that wires of wide rules on M2
+to M7 keep the least width and are written as taper without the rule's
+spacing (tools/README.rst quotes the message), so the rule widened nothing;
+what the second route changed was the wires' path. Of the 48 pins, 44 are
+inputs of ``load_slew*`` buffers that input ports drive straight
+(``s_axis_tdata``, ``s_axis_tdest``, ``s_axil_wdata``, ``s_axil_wstrb``,
+``s_axil_araddr``, ``m_axis_tready``): the wires from the north pins over the
+middle engine, on which no cell can stand and whose pins B0 may not move.

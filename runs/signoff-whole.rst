@@ -690,3 +690,153 @@ LVS, exceptions, clocks, constrained, sdc, the mutants and routing, and its
 IR check read 4.565% and 4.514% under the 'tool:' row. DRC, levels, goals,
 the verdict, ``make eco-checks`` as the make target runs it, and ``make
 equiv-eco`` of this run had not ended, and are not recorded.
+
+Run of ce4155e
+--------------
+
+The run started at 21:16 on a clean clone of 34ac9ac beside the lock folder,
+on a new machine with an empty ``build/``, as the steps of ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` overlapped so that one whole sign-off ran
+at a time: ``make final-engine``, then ``make final-top`` beside the engine's
+sign-off (``signoff run ... -j 7 --record``), then the top's sign-off beside
+``make eco-engine eco-top`` and the own scripts, then the B0 sign-offs and
+``make eco-checks equiv-eco``. Before the B0 stage began, the clone was
+brought to ce4155e, whose changes are the B0 stage's alone (eco/eco.mk,
+eco/eco.tcl and tools/view_parasitics.tcl, runs/eco-b0.rst); the A0 builds'
+recorded inputs are those of 34ac9ac. A first start of ``make eco-engine``
+on fe3c8a8 was stopped before it wrote anything. Before each sign-off the
+clone's signoff/pending was edited as below, and nothing else. By
+``/work``'s step log: engine built 21:22, top built 21:41, engine's sign-off
+ended 21:45, B0 engine built 21:55, B0 top built 22:03, top's sign-off ended
+23:52.
+
+The A0 verdicts::
+
+    SIGNOFF PASS dpe_engine: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+    SIGNOFF OPEN dpe_top (not signed off): 27 passed; open: ir, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Engine
+~~~~~~
+
+The engine repeats af27689 exactly: ``runs/signoff.csv`` was written again
+with the same figures (setup +6.165 ps at SS, hold +10.269 ps at FF, IR
+drop 0.368%, 79,078 placed cells, 600,933 um of wire), and port-register
+skew 28.8 ps against 37.0 ps at SS. The routed engine's ``final.def`` of the
+later build of df22c1d (below) has the same SHA-256 (3fff9a47...).
+
+Top
+~~~
+
+Before the top's sign-off, the row ``dpe_top:slack`` was taken out of the
+clone's signoff/pending, since the flow's report of the routed top read
+setup +17.2 ps and hold +12.3 ps, and a row ``dpe_top:electrical`` was added
+for the one pin that the fourth round of the routed repair had left over
+160 ps. Sign-off met setup in all 36 slack items (+17.3 ps at SS, the
+collector's output gate), hold (+12.3 ps), the engine view's minimum period
+(+0.644 ps), port-register skew (core_clk 19.9 ps, axil_clk 5.6 ps, noc_clk
+8.8 ps at SS), clock slew, DRC (0 violations), LVS, equivalence, levels and
+the mutants. Open::
+
+    fail slew/func/SS: 1 pins over; worst rebuffer41743/A 0.1631 ns (at most 0.16)
+    fail slew/shift/SS: 1 pins over; worst rebuffer41743/A 0.1631 ns (at most 0.16)
+    fail drop/VDD: 4.5646 % (at most 1.6), 28.8 mV at u_engine5 (758.22, 277.743)
+    fail drop/VSS: 4.5135 % (at most 1.6), 28.4 mV at u_engine1 (453.368, 73.953)
+
+The slew pin is the buffer that the input ``s_axis_tdata[40]`` drives over
+the middle engine (runs/top-closure.rst). The 'tool:' row of the drop check
+was tried again with signoff 1.6d: ``signoff run signoff/dpe_top.toml
+--only ir`` on this build gave the same 4.56% and 4.51%.
+
+Own scripts
+~~~~~~~~~~~
+
+The four-state runs, the scan shift simulation, the scan-input proof and the
+targets passed. Flat timing passed in shift at both corners and in the
+functional mode at FF, and failed in the functional mode at SS on the core
+clock balance (52.1 ps against 37.0 ps) and on setup at the stream output
+``m_axis_tdata[19]`` (-6.8 ps), which sign-off reads at +54.4 ps; the cause
+of both is in runs/top-closure.rst. ``make flat-ir`` ran first beside the
+top's sign-off, which empties the folder whose power file it reads, and
+failed for want of it; it was run again after the sign-off (below).
+
+``make flat-ir`` after the top's sign-off read the same figures as on
+af27689: VDD 1.295% in all, 0.924% in the top's grid and 0.575% for the
+engines' share; VSS 1.499%, 1.248% and 0.630%. It fails on the engines'
+share alone (runs/top-ir-flat.rst).
+
+Memory. The first B0 engine sign-off ran beside ``make flat-ir`` and a
+partial sign-off of the build of df22c1d (below), and the kernel's
+out-of-memory killer stopped its main process (9.5 GB) at 00:04; the B0 top's
+sign-off, which had just started after it, was stopped by hand with the
+partial run, and both B0 sign-offs were run again in order from 00:05. The
+killed run had counted B0 slew on the engine before it stopped (below).
+
+B0 of ce4155e
+~~~~~~~~~~~~~
+
+The B0 ECO is that of ce4155e: both levels' rounds and final parasitics are
+extracted with the cuts' resistance, and the B0 engine views carry the port
+registers' clock-tree path and the timing settings (runs/eco-b0.rst). Before
+the B0 sign-offs the row ``dpe_top_b0:slack`` was taken out of the clone's
+signoff/pending, since the B0 engine view gave 730.70 ps and the B0 top's
+ECO read setup +20.3 ps.
+
+``make eco-checks`` (run by hand after the ECOs, and again by the run's
+last step) passes at both levels: the engine's ECO added 119 cells (0.15%),
+resized 104 and moved none, with hold buffers at 1.39% of cell area; the
+top's added 142 cells (0.15%), resized 123 and moved ``load_slew26987``
+0.162 um at most, with hold buffers at 3.49%.
+
+::
+
+    SIGNOFF OPEN dpe_engine_b0 (not signed off): 28 passed; open: electrical;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+The B0 engine meets setup (+10.0 ps at SS, the ECO's own figure after its
+threshold swap to the tenth of a ps), hold (+5.3 ps with B0's 10 ps hold
+uncertainty), the drop (0.368%), DRC, LVS, frozen and equivalence. Slew is
+over 110 ps on 10 pins at SS, 4 at TT and 4 at FF, where af27689's B0 had
+23, 10 and 7::
+
+    fail slew/func/SS: 10 pins over; worst rebuffer4734/A 0.2007 ns (at most 0.11), _090999_/A2 0.1994 ns (at most 0.11)
+
+The worst three pins are on a net that the ECO made: its slew repair put
+``load_slew24431`` (``BUFx4f``) behind ``rebuffer4735``, which it sized down
+from ``BUFx3_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``, and the new buffer's
+net reads 200.7 ps at SS once routed. In A0 these pins were under 110 ps (none of them among the 80 pins that the ECO counted over the limit before its round).
+One ECO round cannot see what its own new nets read once routed, and a
+second round was not tried on this A0.
+
+The B0 top's sign-off began at 00:24 and had not ended when this was written.
+
+Build of df22c1d (A0, partial sign-off)
+---------------------------------------
+
+A clean clone of df22c1d, which adds the engines' clock delays and the wide
+rule to the routed top's repair and writes the engine views with the timing
+settings, was built with ``make final-engine final-top THREADS=8`` beside
+the run above (22:37 to 22:57). The engine's ``final.def`` is that of the
+whole run; its slow view's minimum period is 735.49 ps (740.06 ps before).
+The routed top's repair read setup +14.1 ps and hold +12.3 ps after three
+rounds with no pin over 160 ps, and repeats the trial of the same repair on
+the whole run's route (runs/top-closure.rst). Its sign-off was run only in
+part, beside the whole run::
+
+    signoff run signoff/dpe_top.toml --only slack,clocks,electrical,corners,parasitics,sdc,lvs,equiv --out build/sig_w3 -j 4
+
+    SIGNOFF PARTIAL dpe_top (not signed off): 8 passed
+
+with the clone's signoff/pending less ``dpe_top:slack``. Setup +12.8 ps at
+SS (``m_axis_tready`` into the output gate's enable), hold +12.3 ps, the
+engine view's minimum period +5.2 ps, slew within 160 ps (worst
+``rebuffer41697/A`` at 151.1 ps), port-register skew 20.7 ps, LVS and
+equivalence pass. A second partial run (DRC, routing, placement, grid and
+the rest) was stopped at 00:04 for memory, before any of its checks ended,
+so DRC, levels, IR and the simulations of this build were not run.
+``make flat-timing`` on it passed shift at both corners and func at FF
+(core_clk balance 12.4 ps) and failed func at SS on setup alone (-7.3 ps at
+``m_axis_tdata[19]``, see runs/top-closure.rst), with the core_clk balance
+at 28.4 ps against 37.0 ps.

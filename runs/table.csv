@@ -72,3 +72,8 @@ eco-b0-1e99b3c,dpe_top,signoff,8.7,,-3.8,,0,,,,,,signoff-whole.rst
 route-24,dpe_engine,signoff,6.2,0,10.3,0,0,11900,14601,79078,14599,0.118,signoff-whole.rst
 route-24,dpe_top,signoff,-14.9,-19.2,12.3,0,0,17288,,92666,,0.109,signoff-whole.rst
 eco-b0-af27689,dpe_engine,signoff,1.7,,5.3,,0,11914,,,,,signoff-whole.rst
+route-25,dpe_engine,signoff,6.2,0,10.3,0,0,11900,14601,79078,14599,0.118,signoff-whole.rst
+route-25,dpe_top,signoff,17.3,0,12.3,0,0,17374,,93336,,0.120,signoff-whole.rst
+route-repair-df22c1d,dpe_top,route repair trial,14.1,0,12.3,0,0,,,,,,top-closure.rst
+route-26,dpe_top,signoff partial,12.8,0,12.3,0,,,,,,,signoff-whole.rst
+eco-b0-ce4155e,dpe_engine,signoff,10.0,,5.3,,0,11911,,79197,,,signoff-whole.rst

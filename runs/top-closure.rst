@@ -257,3 +257,85 @@ clocks, and round 3 delayed the skid gate's again. The slew pin was left by
 the third round's repair, which added 1,060 cells; the rounds end at three.
 The trial ran at 4 threads, not the 8 of the whole run, so its layout is not
 the one that a whole run of 64a207c would make.
+
+The whole run of ce4155e (runs/signoff-whole.rst) built the top with
+64a207c's swap and a fourth round (34ac9ac) at 8 threads: the rounds read
+setup -21.8, -7.9, +13.5 and +17.2 ps, and the fourth round's repair left
+the same pin over 160 ps (``rebuffer41743/A``, 163.1 ps). Its driver is the
+input port ``s_axis_tdata[40]``, whose wire runs from its north pin over the
+middle engine to the buffer; no repair can put a cell on that wire. The
+top's sign-off then met setup in all 36 slack items and counted that one pin
+(163.1 ps at SS, in both modes).
+
+Core clock balance and the last slew pin
+----------------------------------------
+
+Cause of the balance miss. The tree step of 34ac9ac put the engines' clock
+pins where the view asks, on estimated wires (tree log, ``Clock tree at
+slow``): top registers 600.9 ps, engine pins 362.3 to 377.5 ps, view
+clock-tree path 229.4 ps. On the extracted route the top's registers arrive
+about 47 ps later (647.2 ps in the routed repair's own timing) while the
+engine pins do not move (360.9 to 405.1 ps), so flat timing reads the engine
+registers 13 to 52 ps before the top's at SS.
+
+Fix (df22c1d). In its first round the routed repair measures, at SS on the
+extracted wires, each engine pin against the top registers' mean less the
+view's clock-tree path, and puts delay buffers (``BUFx2``) in front of the
+pin while the gap left is over half the delay that the last buffer added.
+A first version counted 28 ps a buffer; the timer reads 54 to 57 ps for one
+in front of an engine pin, and flat timing then read the engines 13.6 ps
+early to 39.6 ps late (balance 53.2 ps). The measured version put one buffer
+on each of engines 1, 2, 4 and 5 and none on 0 and 3. The same routed repair
+now also routes again, at twice the width and spacing, the data nets that
+stay over 160 ps after the rounds.
+
+Trial on a copy of the route of 34ac9ac (``make route-repair-top
+THREADS=4``, then ``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup, repair's timing
+     - hold
+     - core_clk balance SS
+     - core_clk balance FF
+     - flat setup SS
+   * - 34ac9ac, whole run
+     - +17.2 ps
+     - +12.3 ps
+     - 52.1 ps
+     - not judged (run stopped)
+     - -6.8 ps
+   * - trial, df22c1d's repair
+     - +14.1 ps
+     - +12.3 ps
+     - 28.4 ps
+     - 12.4 ps
+     - -7.3 ps
+
+In the trial the group means at SS were 652.8 ps for the top's registers and
+639.9 to 668.3 ps for the engines; at FF 395.0 and 387.6 to 400.0 ps. Its
+rounds ended after the third with no pin over 160 ps, so the wide rule did
+not act there. The trial ran at 4 threads.
+
+Flat setup at the stream outputs. In both builds flat timing reads setup
+-6.8 ps (whole run) and -7.3 ps (trial) at SS from
+``u_collector.m_axis_tdata[19]`` to its output port, and sign-off of the
+whole run reads +54.4 ps on the same endpoint (its ``sta.tsv``, ``slack max
+output setup``). A session of the layout tool on the routed top alone, with
+the engine view, the functional SDC and the timing settings, reads -7.3 ps on
+the build of df22c1d as well, so the difference is not in the flat netlist
+but in the two timers. The port's budget counts from a reference register
+(``-reference_pin``): the layout tool takes that register's early arrival for
+the capture edge, 567.4 to 570.8 ps against late arrivals of 646.4 to
+650.5 ps for the registers that either side picked
+(``u_setup.w22_q[32]$_DFFE_PP_/CLK`` in sign-off's SDC audit,
+``u_distributor.engine[3].entry[8].data_q[36]$_DFF_P_/CLK`` in flat timing),
+and sign-off's timer reads the path about 62 ps better. Which arrival
+sign-off takes was not read from its report. The launch of these registers
+is late by the buffer that the routed repair puts in front of the output
+gate's clock (``gate_delay41166``, 34.7 ps at SS), which mends the
+``m_axis_tready`` enable path; the two port budgets pull that gate's clock
+in opposite directions. Flat timing keeps the stricter reading and stays
+open on it.
