@@ -17,9 +17,9 @@ the specification.
 
 Unless a row says otherwise, the figures below come from the routed build of
 commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The outline
-and the pins have not moved since. The whole sign-off of commit af27689 gives
+and the pins have not moved since. The whole sign-off of commit ce4155e gives
 the figures of the last section, and the power grid and feed points are
-those of that commit. The DEF of
+those of that commit (unchanged since af27689). The DEF of
 both levels in that build has the same SHA-256 as the DEF that the whole
 sign-off run of commit 9257597 read (its ``report.json`` inputs), so the
 sign-off figures of that run describe this layout. The GDS files differ from
@@ -364,7 +364,7 @@ for A0 takes B0 without change. Replace every view of a level together,
 because the B0 netlist, SPEF and timing views hold the ECO's new cells.
 
 B0 is built from the routed A0 of each level by ``make signoff-b0``; the
-whole sign-off run of commit af27689 built it at both levels. Its figures are
+whole sign-off run of commit ce4155e built it at both levels. Its figures are
 in the whole-run record under runs/.
 
 Views and make targets
@@ -465,11 +465,12 @@ GDS, which differs from this build's in its date stamps::
 What is not signed off
 ----------------------
 
-The A0 engine is signed off (SIGNOFF PASS in the whole run of commit
-af27689). The A0 top, B0 and the whole block are not. The open items are
-the rows of signoff/pending. The figures below come from the whole run of
-af27689. The timing-view figures in the sections above were taken on the
-build of 3bb564b and have not been read again from af27689.
+The A0 engine is signed off (SIGNOFF PASS in the whole runs of commits
+af27689 and ce4155e). The A0 top, B0 and the whole block are not. The open
+items are the rows of signoff/pending. The figures below come from the whole
+run of ce4155e and the partial sign-off of df22c1d. The timing-view figures
+in the sections above were taken on the build of 3bb564b, save the engine
+view's minimum period, and have not been read again since.
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +478,12 @@ build of 3bb564b and have not been read again from af27689.
    * - level and check
      - figure
      - reason
-   * - top, functional setup
-     - -14.9 ps at SS from ``m_axis_tready`` into the collector's output
-       clock gate, 4 endpoints
-     - the gate is clocked 120 ps before the registers and the port's
-       budget starts at the registers; a change that gives such a gate the
-       SLVT cell met setup on the same route but is not yet in a whole run
+   * - top, slew
+     - one pin at 163.1 ps against 160 ps at SS on ce4155e; none over on
+       df22c1d (worst 151.1 ps)
+     - the wire of input ``s_axis_tdata[40]`` runs over the middle engine;
+       df22c1d routes such nets again at twice the width and spacing, and
+       its top has not been signed off whole
    * - top, IR drop
      - 4.56% VDD and 4.51% VSS against 1.6% ('tool:' row); flat stand-in
        1.30% and 1.50% in all, 0.92% and 1.25% in the top's grid, engine
@@ -490,14 +491,17 @@ build of 3bb564b and have not been read again from af27689.
      - the check's model of the engines; in the flat view the engines are
        fed only at the M7 crossings of their M6 pins
    * - flat timing of the top with the engines
-     - core_clk balance 51.8 ps at SS against 37.0 ps; the setup miss above
-     - the middle engines are clocked 52 ps before the top's registers
+     - setup -7.3 ps at SS at ``m_axis_tdata[19]`` (sign-off: +54.4 ps);
+       core_clk balance 28.4 ps on df22c1d (52.1 ps on ce4155e)
+     - the layout tool counts the output budget from the reference
+       register's early arrival; a receiving block timed that way sees the
+       miss
    * - B0, both levels
-     - slew over 110 ps; the top's minimum period from the B0 engine view
-       (759.0 ps against 740.7 ps); the top's setup as in A0; one ECO move of
-       3.240 um at the top
-     - memory pin nets kept as routed, the north port wires over the middle
-       engine, and the ECO's loss of setup where it routes nets again
+     - slew over 110 ps: the engine 10 pins at SS (worst 200.7 ps on a net
+       that the ECO made), the top's input port wires
+     - the ECO's single round cannot time its own new nets once routed; the
+       north port wires over the middle engine can take no repeater and B0
+       keeps the pins
 
 The mutants that survive the benches are listed in the record of mutant
 survivors under runs/. They are within the sign-off bars, and top survivor
