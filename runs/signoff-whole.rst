@@ -803,12 +803,13 @@ over 110 ps on 10 pins at SS, 4 at TT and 4 at FF, where af27689's B0 had
 
     fail slew/func/SS: 10 pins over; worst rebuffer4734/A 0.2007 ns (at most 0.11), _090999_/A2 0.1994 ns (at most 0.11)
 
-The worst three pins are on a net that the ECO made: its slew repair put
+The worst three pins are on a net that the ECO made: its round put
 ``load_slew24431`` (``BUFx4f``) behind ``rebuffer4735``, which it sized down
 from ``BUFx3_ASAP7_75t_L`` to ``BUFx2_ASAP7_75t_SL``, and the new buffer's
-net reads 200.7 ps at SS once routed. In A0 these pins were under 110 ps (none of them among the 80 pins that the ECO counted over the limit before its round).
-One ECO round cannot see what its own new nets read once routed, and a
-second round was not tried on this A0.
+net reads 200.7 ps at SS once routed. In A0 these pins were under 110 ps
+(none of them among the 80 pins that the ECO counted over the limit before
+its round). One ECO round cannot see what its own new nets read once routed,
+and a second round was not tried on this A0.
 
 The B0 top's sign-off began at 00:24 and had not ended when this was written.
 
