@@ -422,3 +422,15 @@ inputs of ``load_slew*`` buffers that input ports drive straight
 (``s_axis_tdata``, ``s_axis_tdest``, ``s_axil_wdata``, ``s_axil_wstrb``,
 ``s_axil_araddr``, ``m_axis_tready``): the wires from the north pins over the
 middle engine, on which no cell can stand and whose pins B0 may not move.
+
+Second round on the engine
+--------------------------
+
+Trial on the A0 engine of ce4155e (``make eco-engine THREADS=4``, a copy of
+the stage with ``ECO_ROUNDS=2`` and setup repair by buffers and sizes in the
+first round only; not committed). The second round added 36 cells and left
+23 pins over 110 ps, and setup at -89.0 ps on its routed wires (-25.9 ps
+after the first); after the wide rule 16 pins, and after the threshold swap
+setup +12.0 ps with 16 pins over 110 ps, against 9 pins for one round. The
+second round's slew buffers cost setup that only the swap won back, and
+left more pins over the limit, so the stage keeps one round.
