@@ -704,9 +704,9 @@ sign-off (``signoff run ... -j 7 --record``), then the top's sign-off beside
 brought to ce4155e, whose changes are the B0 stage's alone (eco/eco.mk,
 eco/eco.tcl and tools/view_parasitics.tcl, runs/eco-b0.rst); the A0 builds'
 recorded inputs are those of 34ac9ac. A first start of ``make eco-engine``
-on fe3c8a8 was stopped before it wrote anything. Before each sign-off the
-clone's signoff/pending was edited as below, and nothing else. By
-``/work``'s step log: engine built 21:22, top built 21:41, engine's sign-off
+on fe3c8a8 was stopped before it ended, and the stage was run again from
+its start. Before each sign-off the clone's signoff/pending was edited as
+below, and nothing else. By the run's step log: engine built 21:22, top built 21:41, engine's sign-off
 ended 21:45, B0 engine built 21:55, B0 top built 22:03, top's sign-off ended
 23:52.
 
@@ -811,7 +811,26 @@ net reads 200.7 ps at SS once routed. In A0 these pins were under 110 ps
 its round). One ECO round cannot see what its own new nets read once routed,
 and a second round was not tried on this A0.
 
-The B0 top's sign-off began at 00:24 and had not ended when this was written.
+::
+
+    SIGNOFF OPEN dpe_top_b0 (not signed off): 27 passed; open: ir,
+    electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+The B0 top meets setup (+16.0 ps at SS on A0's gate path), hold (+7.3 ps
+with B0's 10 ps hold uncertainty), the B0 engine view's minimum period
+(+10.0 ps; it missed by 18.3 ps on af27689), frozen (the A0 start's ports,
+pins, outline, clock tree and logic), equivalence, DRC, LVS, clocks and the
+mutants. Open::
+
+    fail slew/func/SS: 51 pins over; worst load_slew25563/A 0.1455 ns (at most 0.11), load_slew25601/A 0.1409 ns (at most 0.11)
+    fail slew/func/TT: 2 pins over; worst load_slew25563/A 0.1202 ns (at most 0.11)
+    fail drop/VDD: 4.5651 % (at most 1.6), 28.8 mV at u_engine5 (758.22, 277.743)
+    fail levels: dpe_engine build/signoff/dpe_engine_b0/report.json says OPEN
+
+The shift mode counts the same slew. ``make eco-checks equiv-eco``, the
+run's last step, ended at 01:53: the ECO limits pass as above, and eqcheck
+found both B0 netlists equivalent to their A0 netlists (``Verdict:
+EQUIVALENT``, scan_en held at 0). The run ended at 01:53.
 
 Build of df22c1d (A0, partial sign-off)
 ---------------------------------------

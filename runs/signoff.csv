@@ -47,17 +47,17 @@ dpe_top,timed_endpoints,140705
 dpe_top,wire_length_um,1.54261e+06
 dpe_top_b0,bench_lanes,1
 dpe_top_b0,bench_tile_cycles,11775
-dpe_top_b0,cell_area_um2,16691.4
+dpe_top_b0,cell_area_um2,17376.9
 dpe_top_b0,core_area_um2,47869
 dpe_top_b0,die_area_um2,319236
 dpe_top_b0,excepted_endpoints,76
 dpe_top_b0,exceptions,11
-dpe_top_b0,hold_slack_ns,-0.003807
+dpe_top_b0,hold_slack_ns,0.007335
 dpe_top_b0,max_delays_ns,1.6498
 dpe_top_b0,period_ns,0.7407
-dpe_top_b0,power_mw,1005.59
-dpe_top_b0,setup_slack_ns,0.008711
-dpe_top_b0,synth_cells,57124
+dpe_top_b0,power_mw,1005.57
+dpe_top_b0,setup_slack_ns,0.015997
+dpe_top_b0,synth_cells,57441
 dpe_top_b0,tile_lane_cycles,11775
 dpe_top_b0,timed_endpoints,140699
-dpe_top_b0,wire_length_um,1.51765e+06
+dpe_top_b0,wire_length_um,1.54279e+06

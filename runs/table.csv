@@ -77,3 +77,4 @@ route-25,dpe_top,signoff,17.3,0,12.3,0,0,17374,,93336,,0.120,signoff-whole.rst
 route-repair-df22c1d,dpe_top,route repair trial,14.1,0,12.3,0,0,,,,,,top-closure.rst
 route-26,dpe_top,signoff partial,12.8,0,12.3,0,,,,,,,signoff-whole.rst
 eco-b0-ce4155e,dpe_engine,signoff,10.0,,5.3,,0,11911,,79197,,,signoff-whole.rst
+eco-b0-ce4155e,dpe_top,signoff,16.0,,7.3,,0,17377,,93478,,,signoff-whole.rst
