@@ -9,10 +9,13 @@ TOP_B0 := build/dpe_top_b0
 # on estimated wires. One round only: on the engine a second round added
 # 1,015 setup buffers and left the router with about 200 violations after 12
 # minutes, and a setup aim of 20 ps changed 2,760 cells and 19,119 nets.
-# The threshold swap on the routed wires, which changes no footprint, aims
-# 20 ps past zero, so that the engine's view keeps a margin for the top.
-ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=1 ECO_MAX_MOVE=3 \
-	ECO_SWAP_SETUP_MARGIN=20 ECO_WIDE_RULE=2
+# The layout tool's routed repair then mends what the routed wires show, from
+# four rounds on: on the A0 engine it took the slew misses of the stage's own
+# count from 30 to 0. The threshold swap on the routed wires, which changes
+# no footprint, aims 20 ps past zero, so that the engine's view keeps a
+# margin for the top.
+ECO_SETTINGS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=4 ECO_SETUP_MARGIN=0 ECO_ROUNDS=1 ECO_ROUTED_ROUNDS=4 ECO_MAX_MOVE=3 \
+	ECO_SWAP_SETUP_MARGIN=20
 
 # Repair options that only the layout tool knows
 ECO_TOOL_OPTIONS := tools/eco_options.tcl

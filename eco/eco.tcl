@@ -354,58 +354,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
-# Widen the wires of the nets that still miss slew
-# Where the repair can put no buffer, as on the top's north output wires over
-# the middle engine, a wire twice as wide has about half the resistance. The
-# nets over their limit after the round, save the clock nets and those kept
-# as in A0, get ECO_WIDE_RULE times the layers' width and spacing and are
-# routed again.
-if {$::slew_misses > 0 && [env_var_exists_and_non_empty ECO_WIDE_RULE]} {
-  create_ndr -name ECO_WIDE -width "*$::env(ECO_WIDE_RULE)" -spacing "*$::env(ECO_WIDE_RULE)"
-  unset_case_analysis [get_ports scan_mode]
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set_case_analysis 0 [get_ports scan_mode]
-  set wide {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
-      continue
-    }
-    set ports [get_ports -quiet $pin]
-    if {[llength $ports]} {
-      set nets [get_nets -quiet -of_objects $ports]
-    } else {
-      set nets [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    }
-    foreach sta_net $nets {
-      set net [$block findNet [get_full_name $sta_net]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-        continue
-      }
-      if {[lsearch -exact $wide [$net getName]] < 0} {
-        lappend wide [$net getName]
-      }
-    }
-  }
-  global_route -start_incremental
-  foreach name $wide {
-    set net [$block findNet $name]
-    assign_ndr -ndr ECO_WIDE -net $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [llength $wide] nets over their slew limit routed again with the wide rule"
-  global_route -end_incremental
-  detailed_route {*}$route_args
+# Repair what the routed wires still miss
+# The round times its new nets from estimates, and once routed some of them
+# miss: on the A0 engine its buffer load_slew24431 read 200.7 ps at SS in
+# sign-off. The layout tool's routed repair (eco_routed_repair in the tool
+# options) times the routed nets, buffers and sizes where slew or timing
+# misses, routes the change, times it again and undoes a round that does not
+# gain, from ECO_ROUTED_ROUNDS rounds on. The kept cells and nets stay as
+# they are, and the modes are timed with scan_mode held, as in the round.
+# It replaces a wide rule for the nets left over the limit, which the router
+# wrote at the least width (tools/README.rst) and which left the worst net of
+# the engine's trial in turns that the repair did not take up.
+if {$::env(ECO_ROUTED_ROUNDS) > 0 && ($::slew_misses > 0 || $::hold_slack < 0)} {
+  set ::eco_route_args $route_args
+  eco_routed_repair $::env(ECO_ROUTED_ROUNDS) $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(RCX_RULES)
   orfs_write_db $results/5_2_route.odb
-  set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set count [regexp -all {violation type} [read $report]]
-  close $report
-  if {$count} {
-    error "ECO: the wide rule's route left $count router violations, see eco_route_drc.rpt"
-  }
   extract_wires $results/5_2_route.spef
-  report_figures "wide wires"
+  report_figures "routed repair"
 }
 
 # Recover setup by threshold voltage on the routed wires

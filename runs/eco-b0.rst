@@ -434,3 +434,80 @@ after the first); after the wide rule 16 pins, and after the threshold swap
 setup +12.0 ps with 16 pins over 110 ps, against 9 pins for one round. The
 second round's slew buffers cost setup that only the swap won back, and
 left more pins over the limit, so the stage keeps one round.
+
+Routed repair
+-------------
+
+In the whole run of ce4155e the B0 engine kept 10 pins over 110 ps at SS,
+the worst three (200.7 ps) on the net of ``load_slew24431``, a buffer that
+the ECO's own round had added and timed from estimates; once routed, its net
+to ``rebuffer4734`` and ``_090999_`` turned between M4 and M6 over about
+40 um of height. The stage now ends with the layout tool's routed repair
+(``eco_routed_repair``, tools/README.rst), which times the routed nets,
+buffers and sizes where they miss, routes the change and times it again, and
+undoes a round that does not gain. The wide rule is gone: it widened nothing
+(the router writes it at the least width), and the net above was one that it
+had routed again.
+
+Trials on the A0 engine of df22c1d (``final.def`` SHA-256 3fff9a47..., the
+whole runs' engine), ``make eco-engine``, the stage's own count on
+openroad's extraction with scan_mode free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - stage
+     - pins over 110 ps
+     - setup at SS
+     - cells added, resized, moved
+   * - 1 (6 threads)
+     - 59141e1: one round, wide rule
+     - 9, worst ``rebuffer4734/A`` 200.7 ps
+     - +10.0 ps after the swap
+     - 119, 104, none
+   * - 2 (6 threads)
+     - wide rule, then the routed repair, 3 rounds
+     - 6, worst ``rebuffer4734/A`` 202.4 ps (its net keeps the rule)
+     - +6.4 ps, +20.0 ps after the swap
+     - 128, 172, 11 (0.540 um)
+   * - 3 (6 threads)
+     - no wide rule, routed repair, 4 rounds
+     - 12, worst ``load_slew24142/A`` 177.0 ps
+     - +9.7 ps, +20.0 ps after the swap
+     - 132, 170, 12 (0.432 um)
+   * - 4 (6 threads)
+     - no wide rule, routed repair, 4 rounds and ``-more_rounds``
+     - 0
+     - +9.7 ps, +20.0 ps after the swap
+     - 139, 170, 12 (0.432 um)
+   * - 5 (8 threads)
+     - as 4, the committed stage
+     - 0
+     - +9.7 ps, +20.0 ps after the swap
+     - 139, 170, 12 (0.432 um)
+
+In trial 4 the repair's own extraction counted 38 pins at or over a limit
+before it, kept rounds 1 to 8 and 11 and undid 9, 10 and 12, and ended with
+one pin at or over a limit by its count; setup by its extraction stayed
+between +0.3 and +1.2 ps from round 2 on. The stage took 561 s at 6 threads
+and 498 s at 8.
+
+On the top (trial 5, ``make eco-top THREADS=8`` on the A0 top of df22c1d
+with trial 5's B0 engine views), the routed repair kept one round of four
+and left 62 pins over 110 ps by the stage's count (worst ``load_slew25601/A``
+at 140.7 ps), against 48 after the wide rule on ce4155e; setup +20.3 ps and
+hold +7.3 ps after the swap; 472 cells added to 97,237, 392 resized, 231
+moved, largest move 1.296 um. The pins left are again the inputs of the
+buffers that the north input ports drive over the middle engine: the repair
+reported 244 drivers, such as ``m_axis_tready``, whose limit it could not
+meet, as no repeater can stand over the engine.
+
+A partial sign-off of trial 5's B0 engine (``signoff run
+signoff/dpe_engine_b0.toml --only electrical,slack,frozen --out
+build/sig_b0e -j 3``): slack 36 of 36 passed (setup +20.0 ps, hold +5.3 ps),
+frozen passed, and slew is over 110 ps on two pins at SS in both modes,
+both inputs of clock-tree leaf buffers behind a clock gate, on a net that B0
+keeps as in A0::
+
+    fail slew/func/SS: 2 pins over; worst clkbuf_leaf_6__016107_/A 0.1257 ns (at most 0.11), clkbuf_leaf_5__016107_/A 0.125 ns (at most 0.11)
