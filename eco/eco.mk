@@ -126,6 +126,37 @@ eco-checks: eco-checks-engine eco-checks-top
 eco-checks-engine eco-checks-top: eco-checks-%:
 	python3 scripts/eco_changes.py build/dpe_$*/final.def build/dpe_$*_b0/final.def --lef $(ECO_LEFS)
 
+# Slew on data nets of the B0 engine
+# Sign-off's timer holds the clock trees' pins to the SDCs' -data_path limit
+# of 110 ps as well. scripts/data_slew.tcl times each mode at each corner on
+# sign-off's parasitics of the layout and fails on a pin over its limit that
+# lies outside the clock networks. DATA_SLEW_LAYOUT=build/dpe_engine with
+# DATA_SLEW_PARASITICS=build/signoff/dpe_engine/parasitics shows a failure.
+.PHONY: data-slew
+DATA_SLEW_LAYOUT ?= build/dpe_engine_b0
+DATA_SLEW_PARASITICS ?= build/signoff/dpe_engine_b0/parasitics
+DATA_SLEW_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+data_slew_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,$(wildcard $(DATA_SLEW_NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_64x28,$(DATA_SLEW_NLDM)/$(macro).lib)
+
+data-slew:
+	@mkdir -p $(DATA_SLEW_LAYOUT)/data_slew
+	@status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+		DATA_SLEW_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(ECO_LEFS) $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)" \
+		DATA_SLEW_LIBS="$$(case $$corner in SS) echo '$(call data_slew_libs,SS)';; TT) echo '$(call data_slew_libs,TT)';; FF) echo '$(call data_slew_libs,FF)';; esac)" \
+		DATA_SLEW_DEF=$(DATA_SLEW_LAYOUT)/final.def DATA_SLEW_SPEF=$(DATA_SLEW_PARASITICS)/$$corner.spef \
+		DATA_SLEW_SDC=constraints/dpe_engine_b0.$$mode.sdc DATA_SLEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		DATA_SLEW_REPORT=$(DATA_SLEW_LAYOUT)/data_slew/$$mode.$$corner.txt \
+		openroad -no_splash -no_init -threads 1 -exit scripts/data_slew.tcl > $(DATA_SLEW_LAYOUT)/data_slew/$$mode.$$corner.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func shift; do for corner in SS TT FF; do \
+		echo "$$mode $$corner: $$(grep -h 'data slew' $(DATA_SLEW_LAYOUT)/data_slew/$$mode.$$corner.log | tr '\n' ' ')"; \
+		grep -q '^PASS data slew' $(DATA_SLEW_LAYOUT)/data_slew/$$mode.$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
 # Equivalence of B0 with the frozen A0 netlist
 # Both sides are the final reports' netlists, which leave out the fill, tap
 # and decap cells that have no Liberty model for the reference.

@@ -511,3 +511,39 @@ both inputs of clock-tree leaf buffers behind a clock gate, on a net that B0
 keeps as in A0::
 
     fail slew/func/SS: 2 pins over; worst clkbuf_leaf_6__016107_/A 0.1257 ns (at most 0.11), clkbuf_leaf_5__016107_/A 0.125 ns (at most 0.11)
+
+Slew on data nets
+-----------------
+
+OpenSTA in openroad, run on the same B0 engine, sign-off's SS parasitics and
+``constraints/dpe_engine_b0.func.sdc``, lists the same two pins over 110 ps
+(``report_check_types -max_slew -violators``), and ``sta::is_clock`` returns
+1 for both and for the gate's root buffer. The SDCs set 160 ps on the design
+and ``set_max_transition -data_path 110`` on every clock, which with
+propagated clocks the timer also applies to the pins of the clock trees. The
+tree is A0's, and [frozen] keeps it with its cells' sizes, so B0 cannot mend
+these two pins; the requirement names data nets.
+
+``make data-slew`` (``scripts/data_slew.tcl``) stands in for the slew check
+on data nets: it times each mode at SS, TT and FF in openroad, on the
+parasitics that sign-off extracted, lists every pin over its limit with
+whether it lies in a clock network, and fails on any pin outside one, on a
+line of the report that it cannot read, or on a missing input. On trial 5's
+B0 engine with the parasitics of its partial sign-off::
+
+    func SS: data slew: 0 data pins and 2 clock-network pins over their limit
+    func TT: data slew: 0 data pins and 0 clock-network pins over their limit
+    func FF: data slew: 0 data pins and 0 clock-network pins over their limit
+    shift SS: data slew: 0 data pins and 2 clock-network pins over their limit
+    shift TT: data slew: 0 data pins and 0 clock-network pins over their limit
+    shift FF: data slew: 0 data pins and 0 clock-network pins over their limit
+
+On the A0 engine with the B0 SDCs (``DATA_SLEW_LAYOUT=build/dpe_engine`` and
+the A0 engine's sign-off parasitics) it fails, exit 2::
+
+    func SS: data slew: 77 data pins and 2 clock-network pins over their limit (...) FAIL data slew: 77 data pins over their limit
+    shift FF: data slew: 16 data pins and 0 clock-network pins over their limit (...) FAIL data slew: 16 data pins over their limit
+
+and with a parasitics folder that does not exist::
+
+    func SS: FAIL data slew: build/none/SS.spef is missing
