@@ -587,3 +587,34 @@ Not checked
 - The delay proposed for the engine clock pins is an estimate from these
   figures, and no layout with it was built.
 - The SRAM lead compares means, as before.
+
+OpenSTA on the release layout
+-----------------------------
+
+The whole run of 9637512 (A0 layouts of df22c1d) read setup -7.3 ps at SS in
+the functional mode in the layout tool, at the output ``m_axis_tdata[19]``,
+whose output delay of 300 ps counts from the clock pin of the distributor
+register ``u_distributor.engine[1].entry[3].data_q[40]$_DFF_P_``
+(``-reference_pin``). The same script was run in ``sta`` on the same
+netlists and parasitics (copies of that run's A0 builds)::
+
+    make flat-timing-func-slow TIMING_EXE=sta TIMING_SETTINGS= THREADS=1
+
+It first stopped in the listing of drivers without parasitics, since ``sta``
+takes no port in ``get_nets -of_objects`` (``Error 100: unsupported object
+type Port``); the script now takes a port's net by its name there. Run again,
+it read (``build/dpe_top/flat/func-slow/summary.txt``)::
+
+    setup_slack_ps                      6.2  ok    at least 0
+    setup_tns_ps                        0.0  ok    reported
+    hold_slack_ps                      22.2  ok    reported, judged at the other corner
+    core_clk_balance_ps                28.4  ok    at most 37.0, between group means
+
+against -7.3 ps, -7.3 ps, 22.2 ps and 28.4 ps in the layout tool. Every
+clock insertion in the summary agrees within 0.2 ps, and the total negative
+slack of the layout tool is that one endpoint, so the two timers differ only
+at the output whose budget counts from a reference pin. The sign-off of the
+top alone read that endpoint at +54.4 ps on ce4155e. The path report of the
+``sta`` run is empty, as before, so its slack at ``m_axis_tdata[19]`` itself
+was not read; it is at least the worst, +6.2 ps. The check as committed runs
+in the layout tool, and its row in signoff/pending stays.

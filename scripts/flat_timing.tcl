@@ -138,7 +138,11 @@ foreach line [split $annotation \n] {
   if {$pin eq ""} {
     set pin [get_ports -quiet $name]
   }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  # sta's get_nets takes no port in -of_objects; a port's net has its name
+  set net ""
+  if {$pin ne "" && [catch {get_nets -quiet -of_objects $pin} net]} {
+    set net [get_nets -quiet $name]
+  }
   set others 0
   if {$net ne ""} {
     set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
