@@ -495,8 +495,10 @@ and 498 s at 8.
 
 On the top (trial 5, ``make eco-top THREADS=8`` on the A0 top of df22c1d
 with trial 5's B0 engine views), the routed repair kept one round of four
-and left 62 pins over 110 ps by the stage's count (worst ``load_slew25601/A``
-at 140.7 ps), against 48 after the wide rule on ce4155e; setup +20.3 ps and
+and left 62 pins over 110 ps by the stage's count (worst ``rebuffer41697/A``
+at 151.3 ps, the input buffer that the port ``s_axis_tdata[71]`` drives,
+then ``load_slew25563/A`` at 141.1 ps), against 48 after the wide rule on
+ce4155e; setup +20.3 ps and
 hold +7.3 ps after the swap; 472 cells added to 97,237, 392 resized, 231
 moved, largest move 1.296 um. The pins left are again the inputs of the
 buffers that the north input ports drive over the middle engine: the repair

@@ -43,3 +43,19 @@ The top's flow figure of -5.82 ps came from the stage's SDC, whose port
 delays hold the clock of an earlier session. Read again after the
 parasitics, as from 8d598c3, the same layout reads +20.44 ps of setup and
 +12.03 ps of hold. A build at another thread count was not compared.
+
+Release layouts
+---------------
+
+The A0 layouts of release 1.0 were built twice from clean clones at
+``THREADS=8``: once from df22c1d (runs/signoff-whole.rst, build of
+df22c1d) and once in the release run of 9637512, whose A0 inputs are the
+same. The top's ``final.def`` has the same SHA-256 in both (e49188f98314...),
+as has the engine's (3fff9a47122171f5..., the same in every whole run since
+af27689), and the top's flow figures agree (setup +13.9 ps, hold +12.3 ps).
+The B0 engine's ``final.def`` of the release run (d06d509ed504...) is that
+of the ECO's trial at 8 threads on copies of the same A0 builds, and the
+ECO's own figures at 6 and 8 threads agreed in every printed value (slew
+misses, setup and hold after each step, cells added, resized and moved);
+the 6-thread layout was not compared by its checksum. The GDS files were not
+compared, since they carry their date.

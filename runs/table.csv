@@ -78,3 +78,13 @@ route-repair-df22c1d,dpe_top,route repair trial,14.1,0,12.3,0,0,,,,,,top-closure
 route-26,dpe_top,signoff partial,12.8,0,12.3,0,,,,,,,signoff-whole.rst
 eco-b0-ce4155e,dpe_engine,signoff,10.0,,5.3,,0,11911,,79197,,,signoff-whole.rst
 eco-b0-ce4155e,dpe_top,signoff,16.0,,7.3,,0,17377,,93478,,,signoff-whole.rst
+eco-trial-1,dpe_engine,B0 ECO trial one round and wide rule,10.0,,5.3,,0,,,,,,eco-b0.rst
+eco-trial-2,dpe_engine,B0 ECO trial wide rule and routed repair 3 rounds,20.0,,5.3,,0,,,,,,eco-b0.rst
+eco-trial-3,dpe_engine,B0 ECO trial routed repair 4 rounds,20.0,,5.3,,0,,,,,,eco-b0.rst
+eco-trial-4,dpe_engine,B0 ECO trial routed repair more rounds,20.0,,5.3,,0,,,,,,eco-b0.rst
+eco-trial-5,dpe_engine,B0 ECO trial routed repair more rounds 8 threads,20.0,,5.3,,0,,,,,,eco-b0.rst
+eco-trial-5,dpe_top,B0 ECO trial routed repair more rounds 8 threads,20.3,,7.3,,0,,,,,,eco-b0.rst
+route-26,dpe_engine,signoff,6.2,0,10.3,0,0,11900,14601,79078,14599,0.118,signoff-whole.rst
+route-26,dpe_top,signoff,12.8,0,12.3,0,0,17369,,93275,,0.120,signoff-whole.rst
+flat-sta-9637512,dpe_top,flat timing in sta,6.2,0,22.2,,,,,,,,flat-timing.rst
+eco-b0-9637512,dpe_engine,signoff,20.0,,5.3,,0,11914,,79217,,,signoff-whole.rst
