@@ -15,15 +15,14 @@ outline, pins and grid. What the ports do is specified in the interface
 description (sections Top ports to Resets), and the behaviour behind them in
 the specification.
 
-Unless a row says otherwise, the figures below come from the routed build of
-commit 3bb564b, read with ``make views-a0`` (scripts/handoff.mk). The outline
-and the pins have not moved since. The whole sign-off of commit ce4155e gives
-the figures of the last section, and the power grid and feed points are
-those of that commit (unchanged since af27689). The DEF of
-both levels in that build has the same SHA-256 as the DEF that the whole
-sign-off run of commit 9257597 read (its ``report.json`` inputs), so the
-sign-off figures of that run describe this layout. The GDS files differ from
-that run's only in their date stamps.
+Release 1.0 is the design of commit 9637512. Its whole sign-off run (the
+steps of ``make signoff``, recorded under runs/ as the run of 9637512) gives
+the sign-off figures below and those of the last section; the A0 layouts of
+that run are byte for byte those of the build of commit df22c1d. Rows that
+name another commit were read on an earlier build: the port and timing-view
+tables come from the routed build of commit 3bb564b, read with ``make
+views-a0`` (scripts/handoff.mk), and the outline, the pins, the power grid
+and the feed points have not moved since (the grid since af27689).
 
 Outline and pins
 ----------------
@@ -126,16 +125,18 @@ because their drops add:
    * - level
      - share of the supply
      - at 0.63 V
-     - measured (whole sign-off of 9257597)
+     - measured (release run of 9637512)
    * - ``dpe_engine``
      - 0.4%
      - 2.52 mV
-     - 0.49% on VDD (3.06 mV at the clock root), VSS passes
+     - 0.367% on VDD and 0.368% on VSS (2.32 mV at the sample memory),
+       signed off
    * - ``dpe_top``
      - 1.6%
      - 10.08 mV
-     - 6.1% on VDD and 6.6% on VSS, with the top's own cells at 1.76% and
-       1.61%
+     - sign-off's check 4.56% on VDD and 4.51% on VSS (a 'tool:' row); the
+       flat analysis of the whole block reads the top's own grid at 0.92%
+       and 1.25%, and the engines' share at 0.58% and 0.63%
 
 The top's figure is not a silicon estimate. The drop check injects each
 engine's 262 mA on one line down the engine's centre, so the worst nodes lie
@@ -289,9 +290,10 @@ and ``noc_rst_n`` to 909.1 ps into the first synchronizer stage, and the
 reset inputs have no hold check.
 
 The port budgets assume that the registers on the port paths are clocked
-within 37.0 ps of their mean (5% of the core period). In the whole sign-off
-of 9257597 they spread to 41.5 ps at SS (144 of 431 registers over), so a
-stream path can lose up to 4.5 ps against its budget until this closes.
+within 37.0 ps of their mean (5% of the core period). In the release run
+they lie within 20.7 ps at SS (``core_clk``, 431 registers), 5.5 ps
+(``axil_clk``) and 9.6 ps (``noc_clk``) of their means at the top, and
+within 28.8 ps at the engine.
 
 Scan and test controls
 ----------------------
@@ -347,7 +349,9 @@ Revisions A0 and B0
      - 110 ps
    * - max transition on clock nets
      - 160 ps
-     - 160 ps, the tree being A0's
+     - 160 ps, the tree being A0's; sign-off's timer holds the clock trees'
+       pins to the 110 ps data-net limit too, which two pins of the
+       engine's tree (125.7 ps at SS) miss
    * - outline, pins, grid, macros, flip-flops and clock tree
      - as built
      - unchanged
@@ -364,8 +368,9 @@ for A0 takes B0 without change. Replace every view of a level together,
 because the B0 netlist, SPEF and timing views hold the ECO's new cells.
 
 B0 is built from the routed A0 of each level by ``make signoff-b0``; the
-whole sign-off run of commit ce4155e built it at both levels. Its figures are
-in the whole-run record under runs/.
+release run of commit 9637512 built it at both levels. Its ECO ends with the
+layout tool's repair on the routed wires, so that no data net of the engine
+is over 110 ps. Its figures are in the whole-run record under runs/.
 
 Views and make targets
 ----------------------
@@ -450,6 +455,16 @@ For B0, the inputs default to ``build/dpe_engine_b0/``,
 example ``make views-b0 VIEWS_DATABASE_b0_dpe_top=build/dpe_top_b0/final.def``,
 and the other inputs have variables of the same form in scripts/handoff.mk.
 
+In the release run of 9637512, ``make views-a0 THREADS=4`` wrote every
+view of both A0 levels and copied the reports of their whole sign-off runs
+in about five minutes, beside the B0 top's sign-off; the top's folder
+holds ``dpe_top.def``, ``.gds``, ``.lef``, ``.odb``, ``.v``, the nominal
+SPEF, the func and shift SDCs, the slow, fast and typical Liberty views and
+``signoff/`` with ``report.json``, ``timing/`` and ``ir/`` (``contents.txt``
+lists the sizes). ``make views-b0 THREADS=4`` then wrote the same set for
+both B0 levels in about three minutes, once the B0 top's sign-off had
+ended.
+
 ``make views-a0`` on the build of 3bb564b wrote every layout view of both
 levels in about a minute on two threads, and then failed as it must, because
 that build has no whole sign-off run::
@@ -465,12 +480,13 @@ GDS, which differs from this build's in its date stamps::
 What is not signed off
 ----------------------
 
-The A0 engine is signed off (SIGNOFF PASS in the whole runs of commits
-af27689 and ce4155e). The A0 top, B0 and the whole block are not. The open
-items are the rows of signoff/pending. The figures below come from the whole
-run of ce4155e and the partial sign-off of df22c1d. The timing-view figures
-in the sections above were taken on the build of 3bb564b, save the engine
-view's minimum period, and have not been read again since.
+Release 1.0 is not signed off as a whole. In its release run (commit
+9637512) the A0 engine says SIGNOFF PASS; the A0 top is open only on its IR
+check, a 'tool:' row; the B0 engine is open only on its slew check, a
+'tool:' row; the B0 top is open as below. The open items are the rows of
+signoff/pending. The timing-view figures in the sections above were taken on
+the build of 3bb564b, save the engine view's minimum period, and have not
+been read again since.
 
 .. list-table::
    :header-rows: 1
@@ -478,30 +494,31 @@ view's minimum period, and have not been read again since.
    * - level and check
      - figure
      - reason
-   * - top, slew
-     - one pin at 163.1 ps against 160 ps at SS on ce4155e; none over on
-       df22c1d (worst 151.1 ps)
-     - the wire of input ``s_axis_tdata[40]`` runs over the middle engine;
-       df22c1d routes such nets again at twice the width and spacing, and
-       its top has not been signed off whole
-   * - top, IR drop
+   * - top (A0 and B0), IR drop
      - 4.56% VDD and 4.51% VSS against 1.6% ('tool:' row); flat stand-in
        1.30% and 1.50% in all, 0.92% and 1.25% in the top's grid, engine
        share 0.58% and 0.63% against 0.4%
      - the check's model of the engines; in the flat view the engines are
-       fed only at the M7 crossings of their M6 pins
+       fed only at the M7 crossings of their M6 pins, and the locked split
+       of 0.4% and 1.6% does not leave the engines that drop
    * - flat timing of the top with the engines
-     - setup -7.3 ps at SS at ``m_axis_tdata[19]`` (sign-off: +54.4 ps);
-       core_clk balance 28.4 ps on df22c1d (52.1 ps on ce4155e)
+     - setup -7.3 ps at SS at ``m_axis_tdata[19]`` in the layout tool,
+       +6.2 ps at worst in OpenSTA on the same view, +55.7 ps at that output
+       in the top's own sign-off; core_clk balance 28.4 ps
      - the layout tool counts the output budget from the reference
        register's early arrival; a receiving block timed that way sees the
        miss
-   * - B0, both levels
-     - slew over 110 ps: the engine 10 pins at SS (worst 200.7 ps on a net
-       that the ECO made), the top's input port wires
-     - the ECO's single round cannot time its own new nets once routed; the
-       north port wires over the middle engine can take no repeater and B0
-       keeps the pins
+   * - B0 engine, slew
+     - two clock-tree pins at 125.7 ps and 125.0 ps at SS against 110 ps
+       ('tool:' row); no data pin over 110 ps at any corner
+     - sign-off's timer holds the pins of propagated clock trees to the
+       data-net limit; B0 keeps A0's tree
+   * - B0 top, slew
+     - 64 pins over 110 ps at SS, 4 at TT and 1 at FF, worst 151.3 ps at
+       the input buffer behind ``s_axis_tdata[71]``
+     - the north input ports drive their first buffers over the middle
+       engine, where no repeater can stand, and B0 keeps the pins; only
+       pins over the channels, a new A0 floorplan, would mend them
 
 The mutants that survive the benches are listed in the record of mutant
 survivors under runs/. They are within the sign-off bars, and top survivor

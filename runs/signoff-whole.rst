@@ -860,3 +860,141 @@ so DRC, levels, IR and the simulations of this build were not run.
 (core_clk balance 12.4 ps) and failed func at SS on setup alone (-7.3 ps at
 ``m_axis_tdata[19]``, see runs/top-closure.rst), with the core_clk balance
 at 28.4 ps against 37.0 ps.
+
+Run of 9637512 (release 1.0)
+----------------------------
+
+The run started at 02:43 on a clean clone of 59141e1 beside the lock folder,
+with an empty ``build/``, as the steps of ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` overlapped so that one whole sign-off ran at a time:
+``make final-engine``; ``make final-top`` beside the engine's sign-off
+(``signoff run ... -j 7 --record``); the own A0 scripts (``make -k xcheck
+scan-sim scan-proof check-targets flat-timing``) and the B0 ECOs beside the
+top's sign-off; the B0 engine's sign-off; ``make flat-ir`` beside the B0
+top's sign-off; then ``make eco-checks equiv-eco`` and ``make data-slew``.
+The B0 stage waited until the clone had been brought to 098540a (the ECO's
+routed repair, runs/eco-b0.rst) and then to 9637512 (``make data-slew`` and
+the B0 rows of signoff/pending); neither changes an input of the A0 builds,
+whose recorded inputs are those of 59141e1, and ``make signoff`` on 9637512
+finds them up to date. signoff/pending was not edited in the clone otherwise.
+By the run's step log: engine built 02:49, top built 03:05, engine's
+sign-off ended 03:11, own A0 scripts 03:23, B0 engine built 04:09, B0 top
+built 04:18, top's sign-off ended 05:02, B0 engine's sign-off 05:27,
+``make flat-ir`` 05:50, B0 top's sign-off 07:16, and ``make eco-checks
+equiv-eco`` 07:18. ``make data-slew`` ran by hand beside the B0 top's DRC
+(06:38 to 06:40), ``make views-a0 THREADS=4`` beside its sign-off (06:08 to
+06:13) and ``make views-b0 THREADS=4`` after it (07:18 to 07:21).
+
+The layouts are those of df22c1d: the top's ``final.def`` has the SHA-256 of
+that build (e49188f9...), and the engine's that of every run since af27689
+(3fff9a47...). The B0 engine's ``final.def`` (d06d509e...) is that of the
+ECO trial at 8 threads in runs/eco-b0.rst.
+
+The verdicts::
+
+    SIGNOFF PASS dpe_engine: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+    SIGNOFF OPEN dpe_top (not signed off): 28 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+    SIGNOFF OPEN dpe_engine_b0 (not signed off): 28 passed; open:
+    electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+    SIGNOFF OPEN dpe_top_b0 (not signed off): 27 passed; open: ir,
+    electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+A0
+~~
+
+The engine repeats af27689 and ce4155e: setup +6.165 ps at SS, hold
++10.269 ps at FF, IR drop 0.367% and 0.368%, port-register skew 28.8 ps, no
+pin over 160 ps (worst ``load_slew24306/A`` 155.7 ps).
+
+The top passes every check but the IR drop, whose row is a 'tool:' row::
+
+    fail drop/VDD: 4.5646 % (at most 1.6), 28.8 mV at u_engine5 (758.22, 277.743)
+    fail drop/VSS: 4.5135 % (at most 1.6), 28.4 mV at u_engine1 (453.368, 73.953)
+
+Setup +12.8 ps at SS (``m_axis_tready`` into the output gate's enable), the
+output ``m_axis_tdata[19]`` +55.7 ps, the engine view's minimum period
++5.2 ps, hold +12.3 ps at FF; no pin over 160 ps at any corner (worst
+``rebuffer41697/A`` 151.1 ps at SS); port-register skew 20.7 ps
+(``core_clk``), 5.5 ps (``axil_clk``) and 9.6 ps (``noc_clk``) at SS; DRC
+(258 rules, 656 windows, 6,654 s), LVS, equivalence, levels and goals pass.
+The mutants check passes with 29 of 30 caught and 18 of 20 control mutants
+caught; the survivors are those of earlier runs (engine 21, 31, 92, 100; top
+24, 92, 104; runs/mutant-survivors.rst).
+
+Own scripts (``own.log`` of the run): ``xcheck``, ``scan-sim``,
+``scan-proof`` and ``check-targets`` pass (SLVT 11.79% engine, 12.04% top,
+11.84% of the block). ``flat-timing`` fails on ``func-slow`` alone::
+
+    setup_slack_ps                     -7.3  FAIL  at least 0
+    core_clk_balance_ps                28.4  ok    at most 37.0, between group means
+
+and passes ``func-fast`` (hold +10.3 ps, balance 12.4 ps), ``shift-slow`` and
+``shift-fast``. The same script in ``sta`` reads +6.2 ps at SS
+(runs/flat-timing.rst). ``make flat-ir`` (exit 2) repeats ce4155e's figures: VDD
+1.295% in all, 0.924% in the top's grid, 0.575% engine share; VSS 1.499%,
+1.248% and 0.630%; it fails on the engines' share alone.
+
+B0
+~~
+
+The ECO of 098540a ends with the layout tool's routed repair. Its logs of
+this run repeat the trial at 8 threads: the engine's round left 30 pins over
+110 ps by the stage's count, the routed repair none, and setup +20.0 ps
+after the threshold swap; the top's left 62 pins (worst ``rebuffer41697/A``
+151.3 ps, behind the port ``s_axis_tdata[71]``) and setup +20.3 ps.
+``make eco-checks`` passes at both levels::
+
+    PASS largest_move: 0.432 um at load_slew16510 over 79099 kept cells, 170 resized, against 3.0 um
+    PASS added_cells: 139 added and 0 removed of 79099 cells, 0.18% against 4.0%
+    PASS hold_share: 2099 hold buffers, 166.0 of 11914.2 um2 of cell area, 1.39% against 7.0%
+    PASS largest_move: 1.296 um at rebuffer8540 over 93281 kept cells, 392 resized, against 3.0 um
+    PASS added_cells: 472 added and 0 removed of 93281 cells, 0.51% against 4.0%
+    PASS hold_share: 6970 hold buffers, 602.7 of 17386.2 um2 of cell area, 3.47% against 7.0%
+
+and ``make equiv-eco`` ended with ``Verdict: EQUIVALENT (exit 0)`` at both
+levels (``scan_en`` held at 0).
+
+The B0 engine passes 28 checks, frozen (ports, pins, outline, clock tree
+and logic), DRC, LVS and equivalence among them: setup +20.0 ps at SS, hold
++5.3 ps at FF with B0's 10 ps hold uncertainty, IR drop 0.368%. Slew is over
+110 ps on two pins at SS in both modes and on none at TT or FF::
+
+    fail slew/func/SS: 2 pins over; worst clkbuf_leaf_6__016107_/A 0.1257 ns (at most 0.11), clkbuf_leaf_5__016107_/A 0.125 ns (at most 0.11)
+
+Both are inputs of clock-tree leaf buffers behind a clock gate, on A0's tree,
+which [frozen] keeps; the 'tool:' row and its stand-in, ``make data-slew``,
+are in runs/eco-b0.rst.``make data-slew`` on the run's B0 engine and
+sign-off parasitics passes, exit 0::
+
+    func SS: data slew: 0 data pins and 2 clock-network pins over their limit
+    shift SS: data slew: 0 data pins and 2 clock-network pins over their limit
+
+and 0 and 0 at TT and FF in both modes.
+
+The B0 top passes 27 checks: setup +10.6 ps at SS (A0's gate path), the
+output ``m_axis_tdata[19]`` +66.3 ps, the B0 engine view's minimum period
++19.8 ps (its view reads 720.9 ps), hold +7.3 ps at FF, port-register skew
+20.7 ps, frozen, equivalence, DRC, LVS, clocks and the mutants. Open::
+
+    fail slew/func/SS: 64 pins over; worst rebuffer41697/A 0.1513 ns (at most 0.11), load_slew25563/A 0.1411 ns (at most 0.11)
+    fail slew/func/TT: 4 pins over; worst rebuffer41697/A 0.1241 ns (at most 0.11), load_slew25563/A 0.1146 ns (at most 0.11)
+    fail slew/func/FF: 1 pins over; worst rebuffer41697/A 0.112 ns (at most 0.11)
+    fail levels: dpe_engine build/signoff/dpe_engine_b0/report.json says OPEN
+
+and the IR 'tool:' row (4.56% and 4.51%, as A0). The shift mode counts the
+same slew. ``rebuffer41697`` is the input buffer that the port
+``s_axis_tdata[71]`` drives straight, on a net that A0's routed repair gave
+wider M7 spacing; the ECO's own count also names it first (151.3 ps). The
+clone's row for this check, read by the run, named ``load_slew25601/A`` at
+140.7 ps as the ECO's worst; that was a misreading of the ECO's list, and
+the row was corrected after the run.
+
+Hand-off views: ``make views-a0`` and ``make views-b0`` wrote every view of
+both levels of both revisions into ``build/handoff/`` and copied each
+level's sign-off reports, which they accept only from a run that read the
+same ``final.def`` and GDS.

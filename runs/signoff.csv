@@ -16,22 +16,22 @@ dpe_engine,timed_endpoints,76697
 dpe_engine,wire_length_um,600933
 dpe_engine_b0,bench_lanes,1
 dpe_engine_b0,bench_tile_cycles,11775
-dpe_engine_b0,cell_area_um2,11911
+dpe_engine_b0,cell_area_um2,11914.2
 dpe_engine_b0,core_area_um2,42514.7
 dpe_engine_b0,die_area_um2,43465.3
 dpe_engine_b0,excepted_endpoints,0
 dpe_engine_b0,exceptions,3
 dpe_engine_b0,hold_slack_ns,0.005269
 dpe_engine_b0,period_ns,0.7407
-dpe_engine_b0,power_mw,164.847
-dpe_engine_b0,setup_slack_ns,0.010049
+dpe_engine_b0,power_mw,164.862
+dpe_engine_b0,setup_slack_ns,0.020012
 dpe_engine_b0,synth_cells,64457
 dpe_engine_b0,tile_lane_cycles,11775
 dpe_engine_b0,timed_endpoints,76697
-dpe_engine_b0,wire_length_um,600994
+dpe_engine_b0,wire_length_um,601063
 dpe_top,bench_lanes,1
 dpe_top,bench_tile_cycles,11775
-dpe_top,cell_area_um2,17373.8
+dpe_top,cell_area_um2,17369.2
 dpe_top,core_area_um2,47869
 dpe_top,die_area_um2,319236
 dpe_top,excepted_endpoints,76
@@ -39,15 +39,15 @@ dpe_top,exceptions,11
 dpe_top,hold_slack_ns,0.012335
 dpe_top,max_delays_ns,1.6498
 dpe_top,period_ns,0.7407
-dpe_top,power_mw,1005.45
-dpe_top,setup_slack_ns,0.017294
+dpe_top,power_mw,1005.46
+dpe_top,setup_slack_ns,0.012782
 dpe_top,synth_cells,57441
 dpe_top,tile_lane_cycles,11775
 dpe_top,timed_endpoints,140705
-dpe_top,wire_length_um,1.54261e+06
+dpe_top,wire_length_um,1.54247e+06
 dpe_top_b0,bench_lanes,1
 dpe_top_b0,bench_tile_cycles,11775
-dpe_top_b0,cell_area_um2,17376.9
+dpe_top_b0,cell_area_um2,17386.2
 dpe_top_b0,core_area_um2,47869
 dpe_top_b0,die_area_um2,319236
 dpe_top_b0,excepted_endpoints,76
@@ -55,9 +55,9 @@ dpe_top_b0,exceptions,11
 dpe_top_b0,hold_slack_ns,0.007335
 dpe_top_b0,max_delays_ns,1.6498
 dpe_top_b0,period_ns,0.7407
-dpe_top_b0,power_mw,1005.57
-dpe_top_b0,setup_slack_ns,0.015997
+dpe_top_b0,power_mw,1005.68
+dpe_top_b0,setup_slack_ns,0.01061
 dpe_top_b0,synth_cells,57441
 dpe_top_b0,tile_lane_cycles,11775
 dpe_top_b0,timed_endpoints,140699
-dpe_top_b0,wire_length_um,1.54279e+06
+dpe_top_b0,wire_length_um,1.54338e+06

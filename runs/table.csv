@@ -88,3 +88,4 @@ route-26,dpe_engine,signoff,6.2,0,10.3,0,0,11900,14601,79078,14599,0.118,signoff
 route-26,dpe_top,signoff,12.8,0,12.3,0,0,17369,,93275,,0.120,signoff-whole.rst
 flat-sta-9637512,dpe_top,flat timing in sta,6.2,0,22.2,,,,,,,,flat-timing.rst
 eco-b0-9637512,dpe_engine,signoff,20.0,,5.3,,0,11914,,79217,,,signoff-whole.rst
+eco-b0-9637512,dpe_top,signoff,10.6,,7.3,,0,17386,,93747,,,signoff-whole.rst
