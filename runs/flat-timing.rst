@@ -614,7 +614,29 @@ against -7.3 ps, -7.3 ps, 22.2 ps and 28.4 ps in the layout tool. Every
 clock insertion in the summary agrees within 0.2 ps, and the total negative
 slack of the layout tool is that one endpoint, so the two timers differ only
 at the output whose budget counts from a reference pin. The sign-off of the
-top alone read that endpoint at +54.4 ps on ce4155e. The path report of the
-``sta`` run is empty, as before, so its slack at ``m_axis_tdata[19]`` itself
-was not read; it is at least the worst, +6.2 ps. The check as committed runs
-in the layout tool, and its row in signoff/pending stays.
+top alone read that endpoint at +54.4 ps on ce4155e. In the first ``sta``
+run the path report was empty, since ``sta`` leaves the variable of
+``with_output_to_variable`` empty; the script now writes the report to the
+file in that case, with the path to ``m_axis_tdata[19]``. Run again, ``sta``
+read the same summary and this path::
+
+    Startpoint: u_collector.m_axis_tdata[19]$_DFF_P_
+    Endpoint: m_axis_tdata[19] (output port clocked by core_clk)
+                          667.4  667.4   clock network delay (propagated)
+                                1010.7   data arrival time
+                          740.7  740.7   clock core_clk (rise edge)
+                          647.7 1388.4   clock network delay (propagated)
+                          -22.0 1366.4   clock uncertainty
+                                1366.4 ^ u_distributor.engine[1].entry[3].data_q[40]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                         -300.0 1066.4   output external delay
+                                  55.7   slack (MET)
+
++55.7 ps, the figure of the top's own sign-off in the release run
+(``output_setup/func/SS``). OpenSTA takes the reference register's clock at
+647.7 ps; the layout tool's -7.3 ps means that it takes it about 63 ps
+earlier. The worst path in ``sta`` (+6.2 ps) lies inside the engines, from
+``u_splat.g_slot[0].age1_word[60]`` to the tile store's memory, the path
+of the engine's own sign-off (+6.165 ps). So on the same flat view OpenSTA,
+which sign-off runs, meets setup everywhere, and the layout tool misses at
+the one output whose budget counts from a reference pin. The check as
+committed runs in the layout tool, and its row in signoff/pending stays.

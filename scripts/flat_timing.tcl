@@ -176,9 +176,22 @@ figure ${other_name}_slack_ps [format %.1f $other] "reported, judged at the othe
 sta::with_output_to_variable paths {
   report_checks -path_delay $path_kind -group_path_count 5 -fields {slew cap fanout} -digits 1
 }
-set handle [open $out_dir/paths.txt w]
-puts $handle $paths
-close $handle
+# sta leaves the variable empty: write the report to the file instead, with
+# the path to m_axis_tdata[19], whose budget counts from a reference pin and
+# where the layout tool's reading differs from sta's (runs/flat-timing.rst)
+if {[string trim $paths] eq ""} {
+  sta::redirect_file_begin $out_dir/paths.txt
+  report_checks -path_delay $path_kind -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay $path_kind -to [get_ports {m_axis_tdata[19]}] -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  set handle [open $out_dir/paths.txt]
+  set paths [read $handle]
+  close $handle
+} else {
+  set handle [open $out_dir/paths.txt w]
+  puts $handle $paths
+  close $handle
+}
 foreach line [split $paths \n] {
   if {[regexp {^Startpoint|^Endpoint|slack \(} $line]} {
     puts $line
