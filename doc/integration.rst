@@ -503,8 +503,8 @@ been read again since.
        of 0.4% and 1.6% does not leave the engines that drop
    * - flat timing of the top with the engines
      - setup -7.3 ps at SS at ``m_axis_tdata[19]`` in the layout tool,
-       +6.2 ps at worst in OpenSTA on the same view, +55.7 ps at that output
-       in the top's own sign-off; core_clk balance 28.4 ps
+       +55.7 ps there in OpenSTA on the same view and in the top's own
+       sign-off; core_clk balance 28.4 ps
      - the layout tool counts the output budget from the reference
        register's early arrival; a receiving block timed that way sees the
        miss
