@@ -640,3 +640,36 @@ of the engine's own sign-off (+6.165 ps). So on the same flat view OpenSTA,
 which sign-off runs, meets setup everywhere, and the layout tool misses at
 the one output whose budget counts from a reference pin. The check as
 committed runs in the layout tool, and its row in signoff/pending stays.
+
+The other three runs of the release layout in ``sta`` (``make
+flat-timing-func-fast``, ``-shift-slow`` and ``-shift-fast`` with
+``TIMING_EXE=sta TIMING_SETTINGS= THREADS=1``, on the same copies) passed,
+each with ``flat timing passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - layout tool (release run)
+     - ``sta``
+   * - func-slow
+     - setup
+     - -7.3 ps (fails)
+     - +6.2 ps
+   * - func-fast
+     - hold, core_clk balance
+     - +10.3 ps, 12.4 ps
+     - +10.3 ps, 12.4 ps
+   * - shift-slow
+     - setup
+     - +578.6 ps
+     - +576.2 ps
+   * - shift-fast
+     - hold
+     - +10.3 ps
+     - +10.3 ps
+
+With ``sta`` the whole flat check passes in both modes at both corners. The
+``sta`` runs were not shown to fail on a bad input (``FLAT_CORRUPT=spef``
+was run in the layout tool only), so the check was not switched to it.
