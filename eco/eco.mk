@@ -157,6 +157,17 @@ data-slew:
 	done; done; \
 	exit $$status
 
+# Flat timing of the B0 top with its six B0 engines
+# The runs and their bounds are those of A0, on the B0 layouts and SDCs.
+.PHONY: flat-timing-b0
+flat-timing-b0: $(addprefix flat-timing-b0-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-b0-,$(FLAT_RUNS)): flat-timing-b0-%: $(ENGINE_B0)/final.def $(TOP_B0)/final.def
+	@mkdir -p $(TOP_B0)/flat
+	FLAT_REVISION=b0 MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) OUT_DIR=$(TOP_B0)/flat/$* \
+		FLAT_CORRUPT=$(FLAT_CORRUPT) TIMING_SETTINGS=$(TIMING_SETTINGS) \
+		$(TIMING_EXE) -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl 2>&1 | tee $(TOP_B0)/flat/$*.log
+
 # Equivalence of B0 with the frozen A0 netlist
 # Both sides are the final reports' netlists, which leave out the fill, tap
 # and decap cells that have no Liberty model for the reference.

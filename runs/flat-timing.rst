@@ -23,6 +23,13 @@ its own in OpenSTA:
 - The timer's own settings come from the file that ``tools/tools.mk`` names
   as ``TIMING_SETTINGS``. It makes the timer take each gate input alone, as
   OpenSTA does.
+- Every port delay that the SDC ties to a reference pin is set against the
+  mean clock arrival of its clock as a number (section Port delays against
+  the mean below), because the two timers read a reference pin's clock from
+  opposite ends of the derate.
+
+``make flat-timing-b0`` runs the same script on the B0 layouts with the B0
+SDCs, into ``build/dpe_top_b0/flat/``.
 
 Each run writes ``build/dpe_top/flat/MODE-CORNER/`` with ``summary.txt`` (one
 line a figure, with its state and the bound it is held to), ``paths.txt``
@@ -673,3 +680,128 @@ each with ``flat timing passed``:
 With ``sta`` the whole flat check passes in both modes at both corners. The
 ``sta`` runs were not shown to fail on a bad input (``FLAT_CORRUPT=spef``
 was run in the layout tool only), so the check was not switched to it.
+
+Port delays against the mean
+----------------------------
+
+Cause. The layout tool's -7.3 ps and OpenSTA's +55.7 ps at
+``m_axis_tdata[19]`` were traced on the release layout (copies of the run
+of 9637512, ``func`` at SS). With the engines' clock cut, both timers take
+the top's 24,748 rising-edge registers and find their mean clock arrival,
+midway between early and late, at 608.8 ps. The register that
+``at_mean_arrival`` picks lies at that mean in both (the layout tool picked
+``u_distributor.engine[1].entry[4].data_q[183]``, OpenSTA ``entry[3].data_q[40]``,
+both at 608.8 ps midway). The timers differ in which arrival of that
+register they use for an output's setup::
+
+    report_arrival u_distributor.engine[1].entry[3].data_q[40]$_DFF_P_/CLK
+    (core_clk ^) r 569.80:647.80
+
+    layout tool:  567.2  1307.9   clock network delay (propagated)   [early]
+                   17.7  1303.5   clock reconvergence pessimism
+                           -7.3   slack (VIOLATED)
+    OpenSTA:      647.7  1388.4   clock network delay (propagated)   [late]
+                           55.7   slack (MET)
+
+The layout tool takes the early arrival with common-path credit, and
+OpenSTA, sign-off's timer, the late one. The budgets count from the mean
+clock arrival at the registers (Muhabura-DPE integration notes, section
+Port budgets, and sign-off's own description of ``at_mean_arrival``), which
+neither reading gives: the early one counts the output from 24 ps before
+the mean, the late one from 39 ps after it.
+
+Fix. The script now reads the SDC with ``set_input_delay`` and
+``set_output_delay`` wrapped. A delay with ``-reference_pin`` is set without
+it, against the ideal edge, with the clock's mean arrival
+(``mean_clock_arrival``, taken while the engines' clock is cut) added to an
+input delay and taken from an output delay. Both timers then count every port
+from the mean itself. The run stops if the SDC has no such delay.
+
+Run. ``make flat-timing THREADS=4`` on the A0 layouts and ``make
+flat-timing-b0 THREADS=4`` on the B0 layouts of the release run (the builds
+in ``build/`` hold the same ``final.def`` files as that run, by checksum),
+with the script of the commit that adds this section. ``func-slow`` was also
+run in ``sta`` (``TIMING_EXE=sta TIMING_SETTINGS= THREADS=1``). All ten runs
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - before, layout tool
+     - before, ``sta``
+     - after, layout tool
+     - after, ``sta``
+   * - A0 ``func`` SS, setup, worst
+     - -7.3 (``m_axis_tdata[19]``)
+     - +6.2 (engines)
+     - +5.2 (engines)
+     - +6.2 (engines)
+   * - A0 ``func`` SS, ``m_axis_tdata[19]``
+     - -7.3
+     - +55.7
+     - +16.6
+     - +16.7
+   * - A0 ``func`` SS, worst input
+     -
+     -
+     - +51.7 (``m_axis_tready``)
+     - +51.8
+   * - A0 ``func`` FF, hold, worst / worst at a port
+     - +10.3 / not listed
+     - +10.3
+     - +10.3 / +44.6
+     -
+   * - A0 ``shift`` SS setup, FF hold
+     - +578.6, +10.3
+     - +576.2, +10.3
+     - +616.4, +10.3
+     -
+   * - B0 ``func`` SS, setup, worst / ``m_axis_tdata[19]``
+     -
+     -
+     - +19.9 / +25.6
+     -
+   * - B0 ``func`` FF, hold (10 ps uncertainty), worst / at a port
+     -
+     -
+     - +5.3 / +39.8
+     -
+   * - B0 ``shift`` SS setup, FF hold
+     -
+     -
+     - +615.1, +5.3
+     -
+
+The tree figures did not change (A0: core_clk balance 28.4 ps at SS and
+12.4 ps at FF, ``axil_clk_out`` offset 50.1 ps, ``noc_clk`` balance 15.7 ps;
+B0 the same within 0.5 ps, SRAM lead 33.6 ps at FF). The mean of the top's
+registers was 608.8 ps at SS and 371.3 ps at FF for ``core_clk`` in both
+revisions. The worst setup at SS inside the engines differs by 1.0 ps
+between the timers (``u_splat.g_slot[0].age1_word[60]`` into the tile store),
+which was not traced.
+
+A bad input still fails. With the last engine's parasitics left out::
+
+    make flat-timing-shift-slow THREADS=4 FLAT_CORRUPT=spef
+
+    corrupt: no parasitics for u_engine5
+    89142 unannotated drivers, 6078 of them with no load
+    unannotated_drivers               83064  FAIL  at most 10 with a load
+    flat timing failed: unannotated_drivers
+
+Sign-off's reading. The top's sign-off times ``m_axis_tdata[19]`` as OpenSTA
+does, at +55.7 ps, from the reference register's late arrival, 39 ps after
+the mean. Counted from the mean, that output has 16.6 ps (A0) and 25.6 ps
+(B0). Every output of the top passes from the mean in both revisions, so
+the verdict of sign-off's output check holds, but its figure is not the
+budget's: an output within about 40 ps at SS in sign-off should be read
+from this script.
+
+Not checked
+~~~~~~~~~~~
+
+- The stop on an SDC without a reference-pin delay was not seen to fail.
+- ``sta`` was run on A0 ``func`` at SS only after the fix.
+- The engines' own port budgets are not re-timed here, since their links
+  are timed through in the flat view.

@@ -4,11 +4,26 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set out_dir $::env(OUT_DIR)
 set corrupt [expr {[info exists ::env(FLAT_CORRUPT)] ? $::env(FLAT_CORRUPT) : ""}]
-set engine_dir build/dpe_engine
-set top_dir build/dpe_top
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : "a0"}]
+switch -- $revision {
+  a0 {
+    set level dpe_top
+    set flow_dir final_flow
+  }
+  b0 {
+    set level dpe_top_b0
+    set flow_dir eco_flow
+  }
+  default {
+    puts "ERROR flat timing: no revision $revision"
+    exit 1
+  }
+}
+set engine_dir [string map {dpe_top dpe_engine} build/$level]
+set top_dir build/$level
 set engine_count 6
 file mkdir $out_dir
-puts "flat timing: $mode at $corner into $out_dir"
+puts "flat timing: $revision, $mode at $corner into $out_dir"
 
 # Collect the figures
 # Each figure is one summary line. A failed figure fails the run at the end.
@@ -69,8 +84,8 @@ foreach cell $engine_cells {
 
 # Read the parasitics
 # FLAT_CORRUPT=spef leaves out the last engine, so the annotation check below must fail.
-read_spef [need_file $top_dir/final_flow/results/asap7/dpe_top/base/6_final.spef]
-set engine_spef [need_file $engine_dir/final_flow/results/asap7/dpe_engine/base/6_final.spef]
+read_spef [need_file $top_dir/$flow_dir/results/asap7/dpe_top/base/6_final.spef]
+set engine_spef [need_file $engine_dir/$flow_dir/results/asap7/dpe_engine/base/6_final.spef]
 for {set index 0} {$index < $engine_count} {incr index} {
   if {$corrupt eq "spef" && $index == $engine_count - 1} {
     puts "corrupt: no parasitics for u_engine$index"
@@ -100,11 +115,73 @@ if {[llength $engine_clock_cells] < $engine_count} {
 }
 set_disable_timing $engine_clock_cells
 
+# Count port delays from the mean clock arrival
+# The SDC ties each port delay to the register nearest the mean, and the
+# two timers take that register's clock from opposite ends of the derate at
+# an output's setup: on the release layout the layout tool took the early
+# arrival and OpenSTA the late one, 63 ps apart at SS. The budgets count from
+# the mean, so a delay with a reference pin is set here against the mean as
+# a number, which both timers read alike.
+set port_means {}
+proc port_delay_at_mean {command args} {
+  global port_means
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [uplevel 1 [list ::flat::$command {*}$args]]
+  }
+  set args [lreplace $args $at [expr {$at + 1}]]
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  if {![dict exists $port_means $clock]} {
+    dict set port_means $clock [mean_clock_arrival $clock]
+  }
+  set mean [dict get $port_means $clock]
+
+  # Find the delay, the first word that is neither an option nor its value
+  set words {}
+  set skip 0
+  foreach word $args {
+    if {$skip} {
+      set skip 0
+      lappend words $word
+      continue
+    }
+    if {$word in {-clock -reference_pin}} {
+      set skip 1
+      lappend words $word
+      continue
+    }
+    if {![info exists delay] && [string is double -strict $word]} {
+      set delay $word
+      set word [expr {$command eq "set_input_delay" ? $word + $mean : $word - $mean}]
+    }
+    lappend words $word
+  }
+  if {![info exists delay]} {
+    stop "no delay in $command $args"
+  }
+  return [uplevel 1 [list ::flat::$command {*}$words]]
+}
+namespace eval ::flat {}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::flat::$command
+  interp alias {} ::$command {} port_delay_at_mean $command
+}
+
 # Read the mode
 set ::clock_tree_built 1
-read_sdc [need_file constraints/dpe_top.$mode.sdc]
+read_sdc [need_file constraints/$level.$mode.sdc]
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} ::$command {}
+  rename ::flat::$command ::$command
+}
+if {![dict size $port_means]} {
+  stop "no port delay with a reference pin in the SDC"
+}
 set_propagated_clock [all_clocks]
 unset_disable_timing $engine_clock_cells
+dict for {clock mean} $port_means {
+  puts [format "port delays of %s set against its mean clock arrival, %.1f ps" $clock $mean]
+}
 puts "port delays set with the clock cut at [llength $engine_clock_cells] engine clock cells"
 
 # Apply the timer's own settings
@@ -161,7 +238,7 @@ figure unannotated_drivers $unannotated "at most $annotation_bound with a load" 
 
 # Report the worst paths
 # Setup is judged at SS and hold at FF, unless signoff/pending lists the top's slack.
-set pending [expr {![catch {exec grep -q {^dpe_top:slack} signoff/pending}]}]
+set pending [expr {![catch {exec grep -q "^$level:slack" signoff/pending}]}]
 set path_kind [dict get {slow max fast min} $corner]
 set check_name [dict get {max setup min hold} $path_kind]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_kind]]
@@ -169,20 +246,23 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $path_kind]]
 set other_kind [dict get {max min min max} $path_kind]
 set other_name [dict get {max setup min hold} $other_kind]
 set other [sta::time_sta_ui [sta::worst_slack_cmd $other_kind]]
-set slack_bound [expr {$pending ? "reported, dpe_top:slack pending" : "at least 0"}]
+set slack_bound [expr {$pending ? "reported, $level:slack pending" : "at least 0"}]
 figure ${check_name}_slack_ps [format %.1f $worst] $slack_bound [expr {$pending || $worst >= 0}]
 figure ${check_name}_tns_ps [format %.1f $tns] reported 1
 figure ${other_name}_slack_ps [format %.1f $other] "reported, judged at the other corner" 1
-sta::with_output_to_variable paths {
+# Report the worst paths, and the worst into and out of the ports
+proc report_paths {path_kind} {
   report_checks -path_delay $path_kind -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay $path_kind -to [all_outputs] -fields {slew cap fanout} -digits 1
+  report_checks -path_delay $path_kind -from [all_inputs] -fields {slew cap fanout} -digits 1
 }
-# sta leaves the variable empty: write the report to the file instead, with
-# the path to m_axis_tdata[19], whose budget counts from a reference pin and
-# where the layout tool's reading differs from sta's (runs/flat-timing.rst)
+sta::with_output_to_variable paths {
+  report_paths $path_kind
+}
+# sta leaves the variable empty, so the report goes to the file first
 if {[string trim $paths] eq ""} {
   sta::redirect_file_begin $out_dir/paths.txt
-  report_checks -path_delay $path_kind -group_path_count 5 -fields {slew cap fanout} -digits 1
-  report_checks -path_delay $path_kind -to [get_ports {m_axis_tdata[19]}] -fields {slew cap fanout} -digits 1
+  report_paths $path_kind
   sta::redirect_file_end
   set handle [open $out_dir/paths.txt]
   set paths [read $handle]
@@ -375,7 +455,7 @@ if {$mode eq "func"} {
 
 # Write the summary
 set handle [open $out_dir/summary.txt w]
-puts $handle "# dpe_top flat, $mode at $corner"
+puts $handle "# $level flat, $mode at $corner"
 puts $handle [join $summary \n]
 close $handle
 puts "summary: $out_dir/summary.txt"
