@@ -259,7 +259,7 @@ signoff-b0:
 	@status=0; \
 	signoff run signoff/dpe_engine_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/dpe_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-checks equiv-eco data-slew flat-timing-b0 || status=1; \
+	$(MAKE) -k eco-checks equiv-eco data-slew flat-timing-b0 flat-ir-b0 || status=1; \
 	exit $$status
 
 # Continuous integration

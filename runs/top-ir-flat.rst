@@ -56,8 +56,10 @@ probe and gives three figures per rail:
      - worst drop of any cell from the supply
      - 2%
    * - engine share
-     - worst drop of an engine cell over the probe nearest to it, that is
-       from the engine's own supply pins
+     - worst drop of an engine's cells over the worst of that engine's
+       probes, so that the two shares add up to the drop (section Shares
+       that add up below); until that change, over the probe nearest to
+       each cell
      - 0.4%
    * - top share
      - worst drop of the top's own cells and of the engines' probes
@@ -428,3 +430,95 @@ electrical and power. Its IR items passed too, at 0.29% and 0.27%, but that
 run found no engine report yet and counted the engines at 0 W, so it is no
 figure for the top's drop; the run with the engines' power is in the whole
 run's records.
+
+Shares that add up
+------------------
+
+Cause. The engine share was taken over the probe nearest to each cell. In
+the release run of 9637512 the entry drop within one engine ranged from
+0.0 mV to 5.8 mV on VDD and to 7.9 mV on VSS, since the top's grid is
+weakest at the east edge and the north and south edges between bump rows.
+Every engine's grid joins all its pins, so it carries current from its
+well-fed entries to its poorly fed ones, and a cell near a well-fed probe
+sits below that probe by part of the top's own difference. The two shares
+then did not add up to the drop: on VDD the top's worst entry (5.82 mV)
+and the worst engine cell over its nearest probe (3.62 mV) make 9.44 mV,
+where the worst cell of the whole block is at 8.16 mV. The requirements
+share the 2% out between the levels because their drops add, so the top's
+share must be the drop at the engine's pins and the engine's share the drop
+beyond them.
+
+Fix. ``scripts/flat_ir.py report`` now takes each engine's worst cell less
+that engine's worst entry as its share, and the engine share is the largest
+of the six. The top's share is unchanged (its worst entry or own cell), so
+the two add up to at least the worst engine cell. The figure over the
+nearest probe is still printed for each engine and reported below the table.
+
+Run. ``python3 scripts/flat_ir.py report --out build/flat_ir --supply
+0.63`` on the solver's output of the release run of 9637512 (its
+``flat_ir`` folder, copied), and ``make flat-ir-b0 THREADS=4`` on the B0
+layouts of the same run, with the power tables of the B0 sign-off runs.
+That B0 run named the A0 configurations for the memories' added power,
+before the target took the B0 ones; both include the same limits file, so
+the memories' power is the same. The B0 view has 569,175 cells with power
+against A0's 567,869, and no cell's voltage differs from A0's by more than
+0.24 mV, so the B0 figures equal A0's to 0.01 mV.
+
+.. list-table:: Flat static drop at SS, release layouts
+   :header-rows: 1
+
+   * - figure
+     - A0 VDD
+     - A0 VSS
+     - B0 VDD
+     - B0 VSS
+     - limit
+   * - total
+     - 8.16 mV, 1.295%
+     - 9.44 mV, 1.499%
+     - 8.16 mV, 1.295%
+     - 9.44 mV, 1.499%
+     - 2%
+   * - top share, engine entry vias
+     - 5.82 mV, 0.924%
+     - 7.86 mV, 1.248%
+     - 5.82 mV, 0.924%
+     - 7.86 mV, 1.248%
+     - 1.6%
+   * - engine share, over its worst entry
+     - 2.46 mV, 0.391% (``u_engine0``)
+     - 2.43 mV, 0.386% (``u_engine0``)
+     - 2.46 mV, 0.391% (``u_engine0``)
+     - 2.43 mV, 0.386% (``u_engine0``)
+     - 0.4%
+   * - over the nearest entry, reported (the earlier measure)
+     - 3.62 mV, 0.575%
+     - 3.97 mV, 0.630%
+     - 3.62 mV, 0.575%
+     - 3.97 mV, 0.630%
+     - reported
+
+The engines' shares over their worst entries range from 1.97 to 2.46 mV
+on VDD and from 1.58 to 2.43 mV on VSS, against 2.33 mV (0.37%) for the
+engine alone in its own sign-off, fed over the whole length of its pins.
+``make flat-ir`` and ``make flat-ir-b0`` pass, with 0.009% and 0.014% of
+margin on the engine share in A0, so the stand-in of the IR 'tool:' rows
+passes.
+
+A bad input fails. With one memory of ``u_engine2`` lowered by 4 mV in a
+copy of the VDD voltage file (``u_engine2.u_merge.u_samples.u_macro``,
+``build/flat_ir_bad``)::
+
+    u_engine2     0.00 to  4.36            9.67            5.31              7.31  u_engine2.u_merge.u_samples.u_macro (897.25, 62.42)
+    engine share      5.31        0.844        0.759     0.40  FAIL     u_engine2.u_merge.u_samples.u_macro (897.25, 62.42)
+    flat-ir: FAIL (VDD, VSS), summary in build/flat_ir_bad/summary.txt
+
+Not checked
+~~~~~~~~~~~
+
+- The split over the worst entry credits an engine whose worst cell lies
+  away from its worst entry, so a share under 0.4% does not show that the
+  engine's grid alone stays within 0.4% wherever the top feeds it unevenly.
+  The engine's own sign-off (0.37%) covers its grid fed evenly.
+- The A0 figures come from the release run's solver output, read again by
+  the new report; the solver was not run again for A0.

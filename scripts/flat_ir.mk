@@ -8,6 +8,9 @@
 FLAT_IR_DIR ?= build/flat_ir
 FLAT_IR_TOP_DEF ?= build/dpe_top/final.def
 FLAT_IR_ENGINE_DEF ?= build/dpe_engine/final.def
+FLAT_IR_ENGINE_LEF ?= build/dpe_engine/dpe_engine.lef
+FLAT_IR_TOP_CONFIG ?= signoff/dpe_top.toml
+FLAT_IR_ENGINE_CONFIG ?= signoff/dpe_engine.toml
 FLAT_IR_TOP_POWER ?= build/signoff/dpe_top/power/instances.tsv
 FLAT_IR_ENGINE_POWER ?= build/signoff/dpe_engine/power/instances.tsv
 
@@ -29,9 +32,9 @@ flat-ir:
 	rm -rf $(FLAT_IR_DIR)
 	python3 scripts/flat_ir.py build --out $(FLAT_IR_DIR) \
 		--top-def $(FLAT_IR_TOP_DEF) --engine-def $(FLAT_IR_ENGINE_DEF) \
-		--lef $(FLAT_IR_LEFS) build/dpe_engine/dpe_engine.lef \
+		--lef $(FLAT_IR_LEFS) $(FLAT_IR_ENGINE_LEF) \
 		--top-power $(FLAT_IR_TOP_POWER) --engine-power $(FLAT_IR_ENGINE_POWER) \
-		--top-config signoff/dpe_top.toml --engine-config signoff/dpe_engine.toml \
+		--top-config $(FLAT_IR_TOP_CONFIG) --engine-config $(FLAT_IR_ENGINE_CONFIG) \
 		--bumps signoff/dpe_top.bumps.toml
 	@for net in VDD VSS; do \
 		echo "== static drop of $$net"; \
@@ -42,3 +45,13 @@ flat-ir:
 		grep -E '^flat-ir|PSM|Worstcase IR' $(FLAT_IR_DIR)/$$net.log; \
 	done
 	python3 scripts/flat_ir.py report --out $(FLAT_IR_DIR) --supply $(FLAT_IR_SUPPLY)
+
+# The same analysis of B0, on the B0 layouts and the power of their sign-off runs
+.PHONY: flat-ir-b0
+flat-ir-b0:
+	$(MAKE) flat-ir FLAT_IR_DIR=build/flat_ir_b0 \
+		FLAT_IR_TOP_DEF=build/dpe_top_b0/final.def FLAT_IR_ENGINE_DEF=build/dpe_engine_b0/final.def \
+		FLAT_IR_ENGINE_LEF=build/dpe_engine_b0/dpe_engine.lef \
+		FLAT_IR_TOP_CONFIG=signoff/dpe_top_b0.toml FLAT_IR_ENGINE_CONFIG=signoff/dpe_engine_b0.toml \
+		FLAT_IR_TOP_POWER=build/signoff/dpe_top_b0/power/instances.tsv \
+		FLAT_IR_ENGINE_POWER=build/signoff/dpe_engine_b0/power/instances.tsv

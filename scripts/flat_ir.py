@@ -535,20 +535,27 @@ def report(args):
             return 100.0 * volts / base
 
         say(f"== {net} ({log['power_w'] * 1000:.1f} mW at {supply} V)")
-        say(f"{'engine':<10} {'entry drop, mV':>16} {'worst cell, mV':>15} {'over entry, mV':>15}  worst over its entry")
+        say(f"{'engine':<10} {'entry drop, mV':>16} {'worst cell, mV':>15} {'over worst, mV':>15} "
+            f"{'over nearest, mV':>17}  worst over its nearest entry")
         engine_share = (0.0, None)
+        nearest_share = (0.0, None)
         pin_worst = (0.0, None)
         for engine_name, engine in sorted(engines.items()):
             best_pin = min(engine["pins"])
             worst_pin = max(engine["pins"])
             worst_cell = max(engine["cells"])
+
+            # Take the engine's share over its worst entry, so that the two shares add up to the drop
+            over_worst = worst_cell[0] - worst_pin[0]
+            if over_worst > engine_share[0] or engine_share[1] is None:
+                engine_share = (over_worst, (worst_cell[1], worst_cell[2]))
             share = local_drop(engine)
-            if share[0] > engine_share[0] or engine_share[1] is None:
-                engine_share = (share[0], (share[1], share[2]))
+            if share[0] > nearest_share[0] or nearest_share[1] is None:
+                nearest_share = (share[0], (share[1], share[2]))
             if worst_pin[0] > pin_worst[0] or pin_worst[1] is None:
                 pin_worst = (worst_pin[0], (engine_name, worst_pin[2]))
             say(f"{engine_name:<10} {best_pin[0] * 1000:7.2f} to {worst_pin[0] * 1000:5.2f} "
-                f"{worst_cell[0] * 1000:15.2f} {share[0] * 1000:15.2f}  {share[1]} "
+                f"{worst_cell[0] * 1000:15.2f} {over_worst * 1000:15.2f} {share[0] * 1000:17.2f}  {share[1]} "
                 f"({share[2][0]:.2f}, {share[2][1]:.2f})")
 
         top_share = max(worst["top"][0], pin_worst[0])
@@ -568,6 +575,8 @@ def report(args):
                 f"{limit:8.2f}  {verdict:<7}  {where[0]} ({where[1][0]:.2f}, {where[1][1]:.2f})")
         say(f"top cells      {worst['top'][0] * 1000:7.2f} mV, engine entry vias {pin_worst[0] * 1000:.2f} mV; "
             f"solver's worst node {log['worst_v'] * 1000:.2f} mV")
+        say(f"engine cells over their nearest entry {nearest_share[0] * 1000:.2f} mV "
+            f"({pct(nearest_share[0]):.3f}%, reported), {nearest_share[1][0]}")
         if log["worst_v"] > worst["total"][0] + 1e-5:
             say(f"note: the solver's worst node is {(log['worst_v'] - worst['total'][0]) * 1000:.2f} mV "
                 "below the worst cell terminal")
