@@ -136,7 +136,14 @@ because their drops add:
      - 10.08 mV
      - sign-off's check 4.56% on VDD and 4.51% on VSS (a 'tool:' row); the
        flat analysis of the whole block reads the top's own grid at 0.92%
-       and 1.25%, and the engines' share at 0.58% and 0.63%
+       and 1.25% at the engines' entries, and the engines at 0.391% and
+       0.386% beyond their worst entry (1.30% and 1.50% in all)
+
+Each engine's grid joins all its pins, so where the top feeds one engine
+unevenly (0.0 to 7.9 mV across its entries on VSS) the engine's grid carries
+current between its pins. Measured over the nearest entry instead of the
+worst, the engines read 0.58% and 0.63%, which counts part of the top's
+difference twice.
 
 The top's figure is not a silicon estimate. The drop check injects each
 engine's 262 mA on one line down the engine's centre, so the worst nodes lie
@@ -288,6 +295,18 @@ output with a 4 fF load. Transitions on data nets are held to 160 ps in A0
 and 110 ps in B0. ``core_rst_n`` and ``axil_rst_n`` are bounded to 740.7 ps
 and ``noc_rst_n`` to 909.1 ps into the first synchronizer stage, and the
 reset inputs have no hold check.
+
+The means of the release layout, taken midway between early and late
+arrival over the top's registers, are 608.8 ps at SS and 371.3 ps at FF for
+``core_clk`` and 524.8 ps and 358.2 ps for ``noc_clk``, the same in A0 and
+B0 within 0.4 ps. The SDCs name the register nearest the mean as
+``-reference_pin``, and a timer then reads that register's early or late
+arrival rather than the mean: OpenSTA, which sign-off runs, counts an
+output's setup from the late arrival (39 ps after the mean at SS on
+``m_axis_tdata[19]``), and the layout tool from the early one. The flat
+timing check sets every port delay against the mean itself and finds the
+tightest port at +16.6 ps in A0 and +25.6 ps in B0 (``m_axis_tdata[19]``
+at SS), where the top's sign-off reads +55.7 ps.
 
 The port budgets assume that the registers on the port paths are clocked
 within 37.0 ps of their mean (5% of the core period). In the release run
@@ -495,19 +514,12 @@ been read again since.
      - figure
      - reason
    * - top (A0 and B0), IR drop
-     - 4.56% VDD and 4.51% VSS against 1.6% ('tool:' row); flat stand-in
-       1.30% and 1.50% in all, 0.92% and 1.25% in the top's grid, engine
-       share 0.58% and 0.63% against 0.4%
-     - the check's model of the engines; in the flat view the engines are
-       fed only at the M7 crossings of their M6 pins, and the locked split
-       of 0.4% and 1.6% does not leave the engines that drop
-   * - flat timing of the top with the engines
-     - setup -7.3 ps at SS at ``m_axis_tdata[19]`` in the layout tool,
-       +55.7 ps there in OpenSTA on the same view and in the top's own
-       sign-off; core_clk balance 28.4 ps
-     - the layout tool counts the output budget from the reference
-       register's early arrival; a receiving block timed that way sees the
-       miss
+     - 4.56% VDD and 4.51% VSS against 1.6% ('tool:' row); the flat
+       stand-in passes: 1.30% and 1.50% in all, 0.92% and 1.25% at the
+       engines' entries, 0.391% and 0.386% in the engines beyond their
+       worst entry
+     - the check's model of the engines draws each engine's current at the
+       middles of its M6 pins
    * - B0 engine, slew
      - two clock-tree pins at 125.7 ps and 125.0 ps at SS against 110 ps
        ('tool:' row); no data pin over 110 ps at any corner

@@ -89,3 +89,5 @@ route-26,dpe_top,signoff,12.8,0,12.3,0,0,17369,,93275,,0.120,signoff-whole.rst
 flat-sta-9637512,dpe_top,flat timing in sta,6.2,0,22.2,,,,,,,,flat-timing.rst
 eco-b0-9637512,dpe_engine,signoff,20.0,,5.3,,0,11914,,79217,,,signoff-whole.rst
 eco-b0-9637512,dpe_top,signoff,10.6,,7.3,,0,17386,,93747,,,signoff-whole.rst
+flat-mean-9637512,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,flat-timing.rst
+flat-mean-b0-9637512,dpe_top,flat timing of B0 with ports from the mean,19.9,0,5.3,,,,,,,,flat-timing.rst
