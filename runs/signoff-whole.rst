@@ -998,3 +998,37 @@ Hand-off views: ``make views-a0`` and ``make views-b0`` wrote every view of
 both levels of both revisions into ``build/handoff/`` and copied each
 level's sign-off reports, which they accept only from a run that read the
 same ``final.def`` and GDS.
+
+Run of 9c4c754 (A0 and the B0 engine)
+-------------------------------------
+
+A clean clone of 9c4c754 with an empty ``build/`` ran ``.ci/run`` and then
+the A0 steps of ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, one
+sign-off at a time: the engine's sign-off, the top's sign-off beside the own
+A0 scripts and the B0 ECOs, ``make flat-ir`` beside the B0 engine's
+sign-off. The B0 top's sign-off was not run, for lack of time. By the step
+log: CI ended 10:47, engine's sign-off 11:07, own scripts 11:18, B0 engine
+built 11:28, B0 top built 11:38, top's sign-off 12:46, ``make flat-ir``
+13:03, B0 engine's sign-off 13:05.
+
+All four layouts repeat the release run's by SHA-256 of ``final.def``
+(engine 3fff9a47..., top e49188f9..., B0 engine d06d509e..., B0 top
+7f04f682...).
+
+- ``make ci``: 24 passed, 0 failed, ``slack-top`` open as listed (placed top
+  -26.1 ps with ideal clocks, hold +4.4 ps).
+- A0 engine: SIGNOFF PASS, 28 passed (setup +6.165 ps, hold +10.269 ps).
+- A0 top: SIGNOFF OPEN, 28 passed, open only ir, the 'tool:' row (setup
+  +12.782 ps, hold +12.335 ps).
+- Own A0 scripts: xcheck, scan-sim, scan-proof, check-targets and the four
+  flat timing runs pass (setup +5.2 ps at SS, hold +10.3 ps at FF).
+  ``make flat-ir`` passes: VDD 1.295%, top share 0.924%, engine share
+  0.391%; VSS 1.499%, 1.248%, 0.386%.
+- B0 engine: SIGNOFF OPEN, 28 passed, open only electrical, the 'tool:' row
+  (setup +20.0 ps, hold +5.3 ps).
+
+Not run in this clone: the B0 top's sign-off, ``eco-checks``,
+``equiv-eco``, ``flat-timing-b0``, ``data-slew`` and ``flat-ir-b0`` (the
+first three were started and stopped at the end of the session). Since the
+B0 layouts are the release run's, those figures stand as recorded for
+9637512 and in runs/flat-timing.rst and runs/top-ir-flat.rst.
