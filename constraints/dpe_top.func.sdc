@@ -64,6 +64,16 @@ set_max_delay -ignore_clock_latency -from [get_ports noc_rst_n] -to $noc_first_s
 # The same holds for noc_rst_n at its first stage.
 set_false_path -hold -from [get_ports noc_rst_n] -to $noc_first_stage
 
+# Register reset stages
+# The ready and logic stages of axil_rst_n run on core_clk, so that they act
+# while the divider is held, and change only at a core_clk edge at which
+# axil_clk rises or after which it does not rise at the next edge. Their paths
+# into the register domain and to its ports therefore have two core_clk
+# cycles. The top testbench asserts that timing of the stages in every test.
+set axil_reset_stages [get_pins {u_clk_rst.axil_ready_q*/CLK u_clk_rst.axil_logic_q*/CLK}]
+set_multicycle_path 2 -setup -start -from $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+set_multicycle_path 1 -hold -start -from $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+
 # Scan paths
 # With scan_en at 0 every flip-flop ignores its scan input, so the chains carry
 # no functional data. The scan ports and the chain hops between engines keep

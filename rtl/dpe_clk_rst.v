@@ -31,10 +31,19 @@ module dpe_clk_rst (
         .q   (divider_sync_n)
     );
 
+    // Hold the divider one cycle behind its synchronizer
+    // The synchronizer then shows a cycle ahead when the divider starts
+    // again, which the register reset stages need.
+    reg divider_run_q;
+
+    always @(posedge core_clk) begin
+        divider_run_q <= divider_sync_n;
+    end
+
     wire divider_rst_n;
 
     cell_test_mux u_divider_bypass (
-        .functional (divider_sync_n),
+        .functional (divider_run_q),
         .test       (divider_request_n),
         .test_mode  (scan_mode),
         .muxed      (divider_rst_n)
@@ -49,16 +58,6 @@ module dpe_clk_rst (
         end else begin
             divider_q <= ~divider_q;
         end
-    end
-
-    // Delay the divider release
-    // The divided clock stops while the divider is in reset, so the register
-    // domain cannot take its own reset then. Its synchronizer therefore sees
-    // a reset request for eight core cycles after the divider starts again.
-    reg [7:0] restart_q;
-
-    always @(posedge core_clk) begin
-        restart_q <= {restart_q[6:0], divider_rst_n};
     end
 
     // Buffer, bypass and forward the divided clock
@@ -140,20 +139,32 @@ module dpe_clk_rst (
     endgenerate
 
     // Register reset stages
-    wire axil_request_n = axil_rst_n & restart_q[7];
+    // The stages run on core_clk, so that the register domain is reset and
+    // its outputs fall while the divider is held. A stage changes only at a
+    // core_clk edge that is not followed by a rising edge of axil_clk at the
+    // next one, so the paths from the stages into the register domain have
+    // two core_clk cycles (multicycle paths in the constraints). After the
+    // divider has been held, the ready stage waits for the first rising edge
+    // of axil_clk, which clears the ready registers behind the ports, and the
+    // logic stage then holds the register file in reset for two more edges.
+    wire axil_step = divider_run_q ? ~divider_q : ~divider_sync_n;
     wire axil_sync_n;
+    reg  axil_clock_seen_q;
     reg  axil_ready_q;
     reg  axil_logic_q;
 
     cell_sync2 u_axil_sync (
-        .clk (axil_clk),
-        .d   (axil_request_n),
+        .clk (core_clk),
+        .d   (axil_rst_n),
         .q   (axil_sync_n)
     );
 
-    always @(posedge axil_clk) begin
-        axil_ready_q <= axil_sync_n;
-        axil_logic_q <= axil_ready_q;
+    always @(posedge core_clk) begin
+        if (axil_step) begin
+            axil_clock_seen_q <= divider_run_q;
+            axil_ready_q      <= axil_sync_n & axil_clock_seen_q;
+            axil_logic_q      <= axil_ready_q;
+        end
     end
 
     // Bypass the synchronizers in scan mode

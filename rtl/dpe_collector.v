@@ -3,6 +3,7 @@
 module dpe_collector (
     input  wire         core_clk,
     input  wire         core_rst_n,
+    input  wire         core_port_rst_n,
     input  wire         scan_en,
 
     input  wire [5:0]   coll_valid,
@@ -13,7 +14,7 @@ module dpe_collector (
     output reg  [127:0] m_axis_tdata,
     output reg  [15:0]  m_axis_tuser,
     output reg          m_axis_tlast,
-    output reg          m_axis_tvalid,
+    output wire         m_axis_tvalid,
     input  wire         m_axis_tready,
 
     output reg          tile_done
@@ -218,6 +219,13 @@ module dpe_collector (
     // The arbiter waits only for an empty skid register, so m_axis_tready
     // goes no further than these two registers. A beat chosen while the
     // output is held waits in the skid register and leaves next.
+    // Lower the output valid with the ready stage
+    // It then falls a cycle before the logic reset, so no beat leaves at the
+    // edge that clears tile_done.
+    reg          tvalid_q;
+
+    assign m_axis_tvalid = tvalid_q & core_port_rst_n;
+
     wire         output_free = ~m_axis_tvalid | m_axis_tready;
     wire         output_load = output_free & (skid_valid_q | load);
     wire         skid_load   = load & ~output_free;
@@ -254,7 +262,7 @@ module dpe_collector (
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            m_axis_tvalid <= 1'b0;
+            tvalid_q      <= 1'b0;
             m_axis_tlast  <= 1'b0;
             skid_valid_q  <= 1'b0;
             tile_done     <= 1'b0;
@@ -262,7 +270,7 @@ module dpe_collector (
             if (output_load) begin
                 m_axis_tlast <= skid_valid_q ? skid_last_q : chosen[128];
             end
-            m_axis_tvalid <= ~output_free | skid_valid_q | load;
+            tvalid_q      <= ~output_free | skid_valid_q | load;
             skid_valid_q  <= ~output_free & (skid_valid_q | load);
             tile_done     <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
         end

@@ -15,14 +15,14 @@ module dpe_regs (
     input  wire         s_axil_wvalid,
     output wire         s_axil_wready,
     output wire [1:0]   s_axil_bresp,
-    output reg          s_axil_bvalid,
+    output wire         s_axil_bvalid,
     input  wire         s_axil_bready,
     input  wire [11:0]  s_axil_araddr,
     input  wire         s_axil_arvalid,
     output wire         s_axil_arready,
     output reg  [31:0]  s_axil_rdata,
     output wire [1:0]   s_axil_rresp,
-    output reg          s_axil_rvalid,
+    output wire         s_axil_rvalid,
     input  wire         s_axil_rready,
     output wire         irq,
 
@@ -76,14 +76,21 @@ module dpe_regs (
     reg [31:0] wdata_q;
     reg [3:0]  wstrb_q;
 
+    reg        bvalid_q;
+
+    // Lower the readies and bvalid with the ready stage
+    // The ready stage acts while axil_clk is held, so the outputs fall in
+    // reset even before the logic has seen a clock edge.
     assign s_axil_awready = awready_q & axil_ready_rst_n;
     assign s_axil_wready  = wready_q & axil_ready_rst_n;
+    assign s_axil_bvalid  = bvalid_q & axil_ready_rst_n;
 
     wire aw_take  = s_axil_awvalid & s_axil_awready;
     wire w_take   = s_axil_wvalid & s_axil_wready;
+    wire b_done   = s_axil_bvalid & s_axil_bready;
     wire aw_have  = aw_full_q | aw_take;
     wire w_have   = w_full_q | w_take;
-    wire b_free   = ~s_axil_bvalid | s_axil_bready;
+    wire b_free   = ~bvalid_q | b_done;
     wire write_do = aw_have & w_have & b_free;
 
     wire [11:0] write_addr = aw_full_q ? awaddr_q : s_axil_awaddr;
@@ -98,12 +105,12 @@ module dpe_regs (
 
     wire aw_full_next = axil_rst_n & aw_have & ~write_do;
     wire w_full_next  = axil_rst_n & w_have & ~write_do;
-    wire bvalid_next  = axil_rst_n & (write_do | (s_axil_bvalid & ~s_axil_bready));
+    wire bvalid_next  = axil_rst_n & (write_do | (bvalid_q & ~b_done));
 
     always @(posedge axil_clk) begin
         aw_full_q     <= aw_full_next;
         w_full_q      <= w_full_next;
-        s_axil_bvalid <= bvalid_next;
+        bvalid_q      <= bvalid_next;
         awready_q     <= axil_ready_rst_n & ~aw_full_next;
         wready_q      <= axil_ready_rst_n & ~w_full_next;
     end
@@ -229,7 +236,7 @@ module dpe_regs (
         end
     end
 
-    assign irq = |(irq_status_q & irq_enable_q);
+    assign irq = |(irq_status_q & irq_enable_q) & axil_ready_rst_n;
 
     // Filter and confidence settings
     reg [2:0]  filter_q;
@@ -272,16 +279,19 @@ module dpe_regs (
     // in the cycle after arvalid, so the read decode starts from a register
     // and not from the port.
     reg        arready_q;
+    reg        rvalid_q;
     reg [9:0]  read_word_q;
     reg [31:0] read_value;
     reg [31:0] pose_read;
     integer    i;
 
     assign s_axil_arready = arready_q & axil_ready_rst_n;
+    assign s_axil_rvalid  = rvalid_q & axil_ready_rst_n;
 
     wire       ar_take     = s_axil_arvalid & s_axil_arready;
+    wire       r_done      = s_axil_rvalid & s_axil_rready;
     wire [4:0] read_pose   = read_word_q[4:0] - WORD_POSE_FIRST[4:0];
-    wire       rvalid_next = axil_rst_n & (ar_take | (s_axil_rvalid & ~s_axil_rready));
+    wire       rvalid_next = axil_rst_n & (ar_take | (rvalid_q & ~r_done));
 
     always @(posedge axil_clk) begin
         if (!arready_q) begin
@@ -318,7 +328,7 @@ module dpe_regs (
     end
 
     always @(posedge axil_clk) begin
-        s_axil_rvalid <= rvalid_next;
+        rvalid_q      <= rvalid_next;
         arready_q     <= axil_ready_rst_n & s_axil_arvalid & ~ar_take & ~rvalid_next;
         if (ar_take) begin
             s_axil_rdata <= read_value;

@@ -242,19 +242,20 @@ module dpe_top (
     wire [5:0]   coll_credit;
 
     dpe_collector u_collector (
-        .core_clk      (core_clk),
-        .core_rst_n    (core_logic_rst_n),
-        .scan_en       (scan_en),
-        .coll_valid    (coll_valid),
-        .coll_data     (coll_data),
-        .coll_last     (coll_last),
-        .coll_credit   (coll_credit),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tuser  (m_axis_tuser),
-        .m_axis_tlast  (m_axis_tlast),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .tile_done     (tile_done)
+        .core_clk        (core_clk),
+        .core_rst_n      (core_logic_rst_n),
+        .core_port_rst_n (core_port_rst_n),
+        .scan_en         (scan_en),
+        .coll_valid      (coll_valid),
+        .coll_data       (coll_data),
+        .coll_last       (coll_last),
+        .coll_credit     (coll_credit),
+        .m_axis_tdata    (m_axis_tdata),
+        .m_axis_tuser    (m_axis_tuser),
+        .m_axis_tlast    (m_axis_tlast),
+        .m_axis_tvalid   (m_axis_tvalid),
+        .m_axis_tready   (m_axis_tready),
+        .tile_done       (tile_done)
     );
 
     // Engine-side link wires
