@@ -169,14 +169,18 @@ floorplan-engine: $(ENGINE)/placed.def
 floorplan-top: $(TOP)/placed.def
 	LAYOUT=$< LEVEL_CONFIG=flow/dpe_top/config.mk EXTRA_LEFS=$(ENGINE_LEF) $(LAYOUT_EXE) -exit -no_splash scripts/check_floorplan.tcl
 
-# Negative slack, an illegal placement or an open supply fails unless
-# signoff/pending lists the level's slack.
+# An illegal placement, an open supply, or setup slack beyond what the plan
+# allows before the clock tree (5% of the core_clk period) fails
+PLACED_SETUP_ALLOWED_PS := -37
 slack-engine slack-top: slack-%:
 	@echo "== placed design of dpe_$*"
-	@cat build/dpe_$*/placed_summary.txt
-	@grep -q '^placement ok' build/dpe_$*/placed_summary.txt
-	@grep -q '^supply ok' build/dpe_$*/placed_summary.txt
-	@awk '/^setup_slack_ps/ { exit !($$2 >= 0) }' build/dpe_$*/placed_summary.txt || grep '^dpe_$*:slack' signoff/pending
+	@summary=$(or $(PLACED_SUMMARY),build/dpe_$*/placed_summary.txt); \
+	cat $$summary; \
+	grep -q '^placement ok' $$summary || { echo "placement not legal"; exit 1; }; \
+	grep -q '^supply ok' $$summary || { echo "supply not connected"; exit 1; }; \
+	awk -v allowed=$(PLACED_SETUP_ALLOWED_PS) '/^setup_slack_ps/ { found = 1; slack = $$2 } \
+		END { if (!found) { print "no setup_slack_ps line"; exit 1 } \
+		print "setup slack " slack " ps, allowed " allowed " ps before the clock tree"; exit !(slack >= allowed) }' $$summary
 
 # Router violations, an illegal placement, an open supply or negative slack
 # of a routed level fail unless signoff/pending lists the level's slack.
@@ -272,18 +276,15 @@ CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top \
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; failures=""; open=""; \
+	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 		echo "== step $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); echo "== step $$step passed"; \
-		elif grep -q "^$$step " signoff/pending; then \
-			open="$$open $$step"; echo "== step $$step failed, listed in signoff/pending"; \
 		else \
 			failed=$$((failed + 1)); failures="$$failures $$step"; echo "== step $$step failed"; \
 		fi; \
 	done; \
-	[ -z "$$open" ] || echo "open steps:$$open"; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
