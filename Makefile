@@ -267,8 +267,7 @@ signoff-b0:
 	exit $$status
 
 # Continuous integration
-# Every step runs, and the last line counts them. A step that fails while
-# signoff/pending lists it by name is reported as open and not counted.
+# Every step runs, and the last line counts them. Any failing step fails CI.
 CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top \
 	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine check-targets-engine \
 	abstract synth-top place-top floorplan-top slack-top early-top equiv-top check-targets-top \
