@@ -67,7 +67,7 @@ reason = "the axil_clk divider register is clocked about 330 ps ahead of the cor
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n", "noc_rst_n"]
 modes = ["func"]
-reason = "each reset input is released through a two-stage synchronizer on the clock of its domain"
+reason = "each reset input is released through a two-stage synchronizer on the clock of its domain, axil_rst_n on core_clk, from which axil_clk is divided"
 
 # Scan inputs into the first engine of each chain
 [[crossing]]
