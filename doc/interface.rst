@@ -195,10 +195,11 @@ Registers
 ---------
 
 The registers are on ``axil_clk``, at 32-bit offsets of a 12-bit address.
-Writes honour ``s_axil_wstrb``. The read address is registered before it is
-decoded, so ``s_axil_arready`` is 0 while no read is waiting and rises in the
-cycle after ``s_axil_arvalid``, and the read data follow one cycle later. An offset not listed reads 0 and ignores
-writes. Both responses are always OKAY.
+Address bits 1:0 are ignored. Writes honour ``s_axil_wstrb``. The read address
+is registered before it is decoded, so ``s_axil_arready`` is 0 while no read is
+waiting and rises in the cycle after ``s_axil_arvalid``, and the read data
+follow one cycle later. Offsets and bits not listed read 0 and ignore writes,
+and ``COMMIT`` reads 0. Both responses are always OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -304,16 +305,19 @@ Requests that meet
    * - link credits at zero
      - the sender waits; no beat is lost
    * - commit during a frame
-     - the frame keeps its pose; the committed pose is taken at the next
-       frame's first header
+     - the frame keeps its pose. The commit is taken when the setup unit takes
+       the next frame's first header, which can be after ``s_axis`` accepted
+       that header
    * - commit in the cycle in which the core takes the pending pose
      - the commit wins; the new pose is taken at the next frame
    * - shadow writes after a commit, before the header
      - do not reach the pending copy until the next commit
    * - ``FILTER`` or ``CONFIDENCE`` written during a frame
      - taken by the next tile whose header is processed
-   * - write and read of one register in one cycle
-     - the read returns the value before the write
+   * - write and read of one register
+     - a read whose address is taken at or before the edge at which
+       ``s_axil_bvalid`` rises for the write returns the value before the
+       write, and a later read the value after it
    * - ``IRQ_STATUS`` write-one-to-clear in the cycle in which the bit is set
      - the bit stays set
    * - a beat with ``s_axis_tdest`` 6 or 7
@@ -325,11 +329,43 @@ Resets
 ------
 
 Each reset input is active low and asynchronous, and must stay low for at
-least four cycles of its domain's clock with the clock running. The domain's
-ready outputs fall within three clock edges after the input falls, and rise
-within four after it rises (``s_axil_arready`` only once a read waits). No transfer is accepted while the logic behind a
+least four cycles of its domain's clock. ``core_clk`` and ``noc_clk`` must run
+during reset. ``axil_clk_out`` stops low while ``core_rst_n`` and
+``axil_rst_n`` are both low. No transfer is accepted while the logic behind a
 port is in reset. What a reset of one domain alone does is given in the
 specification.
+
+The outputs fall after a reset input falls and rise after it rises at these
+clock edges, counted from the change of the input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - 0 from
+     - ready again
+   * - ``s_axis_tready``, ``s_axis_dest_ready``, ``m_axis_tvalid``
+     - the third ``core_clk`` edge after ``core_rst_n`` falls
+     - ``s_axis_tready`` within four ``core_clk`` edges after it rises
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``, ``irq``
+     - the fourth ``core_clk`` edge after ``axil_rst_n`` falls, whether or not
+       ``axil_clk_out`` runs, and from the fourth ``core_clk`` edge after
+       power-up when ``axil_rst_n`` is low from the start
+     - the readies within four ``axil_clk_out`` edges after ``axil_rst_n``
+       rises, whatever the order of the two resets (``s_axil_arready`` only
+       once a read waits)
+   * - ``noc_in_ready``
+     - the third ``noc_clk`` edge after ``noc_rst_n`` falls
+     - within four ``noc_clk`` edges after it rises
+   * - ``noc_out_valid``
+     - the fifth ``noc_clk`` edge after ``noc_rst_n`` falls; beats taken
+       before ``noc_in_ready`` fell leave until then or are dropped
+     -
+
+A transfer that is taken at one of the edges before its ready has fallen is
+dropped by the reset. A write whose address and data are taken after the
+release is answered and applied.
 
 Engine ports
 ------------

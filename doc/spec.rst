@@ -18,7 +18,8 @@ Frame and tiles
 
 A frame is a pair of 1024 x 1024 depth images, one for each eye. It is cut into
 tiles of 64 x 64 target pixels, of which the inner 58 x 58 are kept, so each eye
-has 18 x 18 tiles and a frame has 648.
+has 18 x 18 tiles and a frame has 648. A frame may have fewer tiles, because
+headers are ordered by frame and not counted.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +96,9 @@ Where a result is stored in fewer bits than it has, the low bits are kept
 Setup arithmetic
 ----------------
 
-The setup unit holds the active pose and intrinsics. When the first header of
-a frame arrives with a commit pending, it loads them from the pending copy in
-the registers and computes the frame matrix ``M`` (the rotation expressed in
+The setup unit holds the active pose and intrinsics. When a frame starts (see
+Pose commit), it loads them from the pending copy in the registers if a commit
+is pending, and computes the frame matrix ``M`` (the rotation expressed in
 pixels, ``K R K^-1``) and the frame translation ``T`` (``K t``). Every
 intermediate value below is a 64-bit signed result of the stated expression,
 and ``M`` keeps the low 32 bits of each element.
@@ -387,9 +388,10 @@ discarded, and sets the ``BAD_DEST`` status bit.
 The distributor starts the engines' first tiles of a frame about 1,100 cycles
 apart, so that their third passes, and their output bursts, fall at different
 times. It holds ``s_axis_dest_ready[e]`` low until ``1,100 e`` cycles after
-the frame's first header, for each engine ``e`` that is between packets
-(no tile of it partly received) when that header is accepted. An engine that
-is still receiving a tile of the previous frame keeps the place that it has.
+the frame's first header, for each engine ``e``, the header's own included,
+that is between packets (no tile of it partly received) when that header is
+accepted. An engine that is still receiving a tile of the previous frame
+keeps the place that it has.
 
 The frame of a header is fixed by the order of the input stream: a header
 belongs to the frame of the last first-of-frame header accepted before it,
@@ -437,11 +439,24 @@ merge run in the other bank set at the same time.
    * - next tile: 9,216 window pixels at two a cycle, then up to 64 samples
      - 4,608 plus stalls, up to 81 for the merge
 
-At ``LANES`` = 2 the margin to the 6,600-cycle target is about 10%. Bank
-conflicts in the splat take from the packet side, which needs about 5,100
-cycles from the lanes' start to the end of the window in smooth motion. At
-``LANES`` = 1 every line doubles but the luma load, and the interval is 11,775
-cycles against the 13,200 that the architects accept.
+At ``LANES`` = 2 the margin to the 6,600-cycle target is about 10%. The
+packet side needs about 5,100 cycles from the lanes' start to the end of the
+window, and bank conflicts in the splat add to that. At ``LANES`` = 1 every
+line doubles but the luma load, and the interval is 11,775 cycles against the
+13,200 that the architects accept.
+
+Both intervals hold while the mapping from the source window to the tile turns
+it by at most 20 degrees and scales it by 0.8 or more. Successive splats then
+seldom meet on one bank at different words, and the conflicts cost under about
+100 cycles a tile.
+
+Beyond that, the packet side can set the interval. In the worst case every
+window pixel lands in one bank, each at a word other than those of the splats
+just before it. Each splat then needs two cycles of that bank, its read and
+its write, and the lanes cannot share it, so the window takes up to
+2 x 9,216 = 18,432 cycles. With 128 cycles for 64 samples on that bank and the
+770 of the packet, the longest interval is about 19,400 cycles at ``LANES`` = 2
+and at ``LANES`` = 1.
 
 Clocks, resets and modes
 ------------------------
@@ -475,13 +490,17 @@ the core are timed paths, not crossings. The AXI4-Lite master is clocked by
 ``axil_clk_out``. ``noc_clk`` shares no logic with the other clocks.
 
 Each clock domain has its own reset input, active low. Both of its edges pass
-through a two-stage synchronizer on the domain's clock, so every flip-flop
-behind it uses a synchronous reset. The synchronizer drives two stages in
-turn. The first lowers the domain's registered ready outputs, and the second,
-one cycle later, resets the logic. No port accepts a transfer while the logic
-behind it is in reset, and no reset input reaches an output except through
-flip-flops. A reset input must stay low for at least four cycles of its
-domain's clock, and the clocks must run during reset.
+through a two-stage synchronizer on the domain's clock (``core_clk`` for the
+registers, as below), so every flip-flop behind it uses a synchronous reset.
+The synchronizer drives two stages in turn. The first lowers the domain's
+registered ready outputs, and also ``m_axis_tvalid``, ``s_axil_bvalid``,
+``s_axil_rvalid`` and ``irq``, so that no beat or response leaves at the edge
+at which its logic is reset. The second, one cycle later, resets the logic.
+No port accepts a
+transfer while the logic behind it is in reset, and no reset input reaches an
+output except through flip-flops. A reset input must stay low for at least
+four cycles of its domain's clock, and ``core_clk`` and ``noc_clk`` must run
+during reset.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +513,10 @@ domain's clock, and the clocks must run during reset.
        engine's beats up to that engine's next header. The collector empties
        its buffers, so a tile that was partly sent ends without its last beat.
        The active pose and intrinsics keep their values, because they have no
-       reset, and the registers keep theirs. A commit still pending is taken
-       at the next frame's first header.
+       reset, and the registers keep theirs. A first header that the reset
+       drops before the setup unit takes it starts no frame. The tiles after
+       it keep the active pose, and a pending commit waits for the next first
+       header.
    * - ``axil_rst_n``
      - The registers, the pending copy and the pending flag return to their
        defaults. The active pose and intrinsics stay, so the tile in flight and
@@ -506,8 +527,19 @@ domain's clock, and the clocks must run during reset.
 
 The divider that makes ``axil_clk`` has its own reset, which is asserted only
 while ``core_rst_n`` and ``axil_rst_n`` are both low and is synchronized to
-``core_clk``. Through either reset alone the divider keeps running, so the
-registers stay reachable during a core reset.
+``core_clk``. While it is asserted, ``axil_clk`` and ``axil_clk_out`` stay
+low. Through either reset alone the divider keeps running, so the registers
+stay reachable during a core reset.
+
+The register domain's synchronizer and its two stages run on ``core_clk``, the
+clock that ``axil_clk`` is divided from, so that the register file is reset
+and its outputs fall while the divider is held, from power-up too. A stage
+changes only at a ``core_clk`` edge at which ``axil_clk`` rises, or after
+which ``axil_clk`` does not rise at the next edge, so its paths into the
+register domain have two ``core_clk`` cycles. After the divider has been held,
+the ready stage rises only after the first ``axil_clk`` edge, which clears the
+ready registers, and the logic is reset at two more edges before a transfer
+can be taken.
 
 An event from the core to the registers (a pose taken, a frame started, a bad
 destination) is held for two core cycles, so ``axil_clk`` always samples it.
@@ -529,12 +561,26 @@ Pose commit
 
 Software writes the pose and intrinsics into shadow registers and writes the
 commit bit. The commit copies all shadows into a pending copy in one
-``axil_clk`` cycle and sets the pending flag. When the first header of a frame
-arrives with the flag set, the setup unit loads its active copies from the
-pending copy in one core cycle and clears the flag. Shadows written after a
-commit therefore never reach the frame in flight or the pending copy. A commit
-in the same cycle as the clear wins: the flag stays set and the new pose is
-taken at the next frame. A frame never mixes two poses.
+``axil_clk`` cycle and sets the pending flag. Shadows written after a commit
+therefore never reach the frame in flight or the pending copy.
+
+A frame starts, takes a pending pose and sets frame started when the setup
+unit takes its first header, which can be later than the header's acceptance
+on ``s_axis``. Should a later header of the frame reach the setup unit first,
+the frame starts with that one. With the flag set, the setup unit loads its
+active copies from the pending copy in one core cycle and clears the flag. A
+commit made after the header's acceptance and before that cycle is therefore
+taken by a frame that the stream has already begun. A commit in the same cycle
+as the clear wins: the flag stays set and the new pose is taken at the next
+frame. A frame never mixes two poses.
+
+The setup unit takes a first header less than 1,000 core cycles after its
+acceptance. The header waits in its engine's distributor buffer behind at most
+nine beats of the previous tile, whose 144 window pixels the lanes take in at
+most about 300 cycles, two for each pixel when every splat meets a bank
+conflict. It then waits behind at most one header of each other engine, each
+of which takes up to 123 cycles to set up and send (111 for the setup of a
+frame's first header).
 
 NoC link
 --------
