@@ -454,9 +454,11 @@ Beyond that, the packet side can set the interval. In the worst case every
 window pixel lands in one bank, each at a word other than those of the splats
 just before it. Each splat then needs two cycles of that bank, its read and
 its write, and the lanes cannot share it, so the window takes up to
-2 x 9,216 = 18,432 cycles. With 128 cycles for 64 samples on that bank and the
-770 of the packet, the longest interval is about 19,400 cycles at ``LANES`` = 2
-and at ``LANES`` = 1.
+2 x 9,216 = 18,432 cycles at either ``LANES`` value. With 128 cycles for 64
+samples on that bank and the 770 of the packet, no interval exceeds about
+19,400 cycles. The longest measured in the engine testbench, with every window
+pixel and sample on one bank, are 19,161 cycles at ``LANES`` = 1 and 15,225 at
+``LANES`` = 2 (runs/tile-interval-motion.rst).
 
 Clocks, resets and modes
 ------------------------
