@@ -318,7 +318,7 @@ module dpe_top_tb;
         $display("case %s: %0d poses, %0d tiles", name, case_poses, case_tiles);
     endtask
 
-    // Reset monitor: readies low from the third edge after a reset input falls
+    // Reset monitor: readies low from the third edge after a reset input falls, and m_axis_tvalid too once powered
     int core_reset_edges = 0;
     int axil_reset_edges = 0;
     int noc_reset_edges = 0;
@@ -333,7 +333,7 @@ module dpe_top_tb;
 
     always @(negedge core_clk) begin
         if (core_reset_edges >= 3) begin
-            if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 6'b0 || (core_reset_edges >= 5 && m_axis_tvalid !== 1'b0)) begin
+            if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 6'b0 || ((powered || core_reset_edges >= 5) && m_axis_tvalid !== 1'b0)) begin
                 fail($sformatf("core cycle %0d: %0d edges into core reset, tready %b dest_ready %b m_axis_tvalid %b",
                                core_cycle, core_reset_edges, s_axis_tready, s_axis_dest_ready, m_axis_tvalid));
             end
@@ -346,6 +346,25 @@ module dpe_top_tb;
                 || (axil_reset_edges >= 5 && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))) begin
                 fail($sformatf("core cycle %0d: %0d edges into register reset, a ready or response is high",
                                core_cycle, axil_reset_edges));
+            end
+        end
+    end
+
+    // Register port held in core cycles, since axil_clk_out may stop while the register domain is in reset
+    // A failure is reported once a reset, so that +keep_going goes on to the next sequence.
+    int axil_core_edges = 0;
+    bit axil_hold_failed = 1'b0;
+
+    always @(posedge core_clk) axil_core_edges <= axil_rst_n ? 0 : axil_core_edges + 1;
+
+    always @(negedge core_clk) begin
+        if (axil_rst_n) axil_hold_failed = 1'b0;
+        if (powered && !axil_rst_n && axil_core_edges >= 5 && !axil_hold_failed) begin
+            if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'b0) begin
+                axil_hold_failed = 1'b1;
+                fail($sformatf("core cycle %0d: %0d core edges into register reset, awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                               core_cycle, axil_core_edges, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                               s_axil_rvalid, irq));
             end
         end
     end
