@@ -84,7 +84,8 @@
       "+test=commit",
       "+test=frame_order",
       "+test=bad_dest",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_together,reset_overlap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1431,9 +1431,213 @@ module dpe_top_tb;
         wait_tiles(tiles_expected);
     endtask
 
+    // Reset sequences
+    // Each input changes 0.3 ns after the core edge that the sequence names, counting from edge 0.
+    task automatic drive_resets(input int core_fall, input int core_rise, input int axil_fall, input int axil_rise,
+                                input bit with_noc);
+        int last;
+        last = core_rise > axil_rise ? core_rise : axil_rise;
+        @(posedge core_clk);
+        for (int edge_index = 0; edge_index <= last; edge_index++) begin
+            if (edge_index > 0) @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            if (edge_index == core_fall) begin
+                core_rst_n = 1'b0;
+                core_in_reset = 1'b1;
+                if (with_noc) noc_rst_n = 1'b0;
+            end
+            if (edge_index == axil_fall) axil_rst_n = 1'b0;
+            if (edge_index == core_rise) begin
+                core_rst_n = 1'b1;
+                if (with_noc) begin
+                    noc_rst_n = 1'b1;
+                    noc_last_release = noc_cycle;
+                end
+            end
+            if (edge_index == axil_rise) axil_rst_n = 1'b1;
+        end
+    endtask
+
+    // Set bad destination with its interrupt enabled, so that irq is high going into a reset
+    task automatic raise_irq();
+        int waited;
+        axil_write(IRQ_ENABLE, 32'h4);
+        bad_beat_cycle = -1;
+        bad_beats_left = 1;
+        while (bad_beats_left > 0) @(posedge core_clk);
+        waited = 0;
+        while (irq !== 1'b1 && waited < 40) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (irq !== 1'b1) fail($sformatf("core cycle %0d: irq low 40 core cycles after a bad destination", core_cycle));
+    endtask
+
+    // Write CONFIDENCE and read ID from the release of axil_rst_n on
+    // Handshakes are judged from the values at the core_clk falling edge before each axil_clk_out edge, so
+    // that a transfer taken at the first edge after the release is seen too.
+    localparam int RELEASE_EDGES = 4;
+    localparam int RESPONSE_EDGES = 24;
+
+    task automatic transfers_after_release(input string label, input bit [31:0] value);
+        longint released;
+        longint axil_edges_then;
+        int edges;
+        int aw_rise, w_rise, ar_rise;
+        bit aw_taken, w_taken, ar_taken, b_taken, r_taken;
+        bit aw_now, w_now, ar_now, b_now, r_now;
+        bit [31:0] read_data, data_now;
+        s_axil_awaddr = CONFIDENCE;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = value;
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_araddr = ID;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b1;
+        released = axil_cycle;
+        aw_rise = -1;
+        w_rise = -1;
+        ar_rise = -1;
+        {aw_taken, w_taken, ar_taken, b_taken, r_taken} = '0;
+        edges = 0;
+        while (!(b_taken && r_taken) && edges < RESPONSE_EDGES) begin
+            @(negedge core_clk);
+            edges = int'(axil_cycle - released);
+            if (aw_rise < 0 && s_axil_awready === 1'b1) aw_rise = edges;
+            if (w_rise < 0 && s_axil_wready === 1'b1) w_rise = edges;
+            if (ar_rise < 0 && s_axil_arready === 1'b1) ar_rise = edges;
+            aw_now = s_axil_awvalid && s_axil_awready === 1'b1;
+            w_now = s_axil_wvalid && s_axil_wready === 1'b1;
+            ar_now = s_axil_arvalid && s_axil_arready === 1'b1;
+            b_now = s_axil_bready && s_axil_bvalid === 1'b1;
+            r_now = s_axil_rready && s_axil_rvalid === 1'b1;
+            data_now = s_axil_rdata;
+            if (b_now && s_axil_bresp !== 2'b00) fail($sformatf("%s: bresp %b", label, s_axil_bresp));
+            axil_edges_then = axil_cycle;
+            @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            if (axil_cycle != axil_edges_then) begin
+                if (aw_now) begin
+                    aw_taken = 1'b1;
+                    s_axil_awvalid = 1'b0;
+                end
+                if (w_now) begin
+                    w_taken = 1'b1;
+                    s_axil_wvalid = 1'b0;
+                end
+                if (ar_now) begin
+                    ar_taken = 1'b1;
+                    s_axil_arvalid = 1'b0;
+                end
+                if (b_now) begin
+                    b_taken = 1'b1;
+                    s_axil_bready = 1'b0;
+                end
+                if (r_now) begin
+                    r_taken = 1'b1;
+                    read_data = data_now;
+                    s_axil_rready = 1'b0;
+                end
+            end
+        end
+        {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bready, s_axil_rready} = '0;
+        $display("core cycle %0d: %s: awready at axil edge %0d, wready at %0d, arready at %0d after the release",
+                 core_cycle, label, aw_rise, w_rise, ar_rise);
+
+        // Judge the readies, then the responses
+        if (aw_rise < 0 || aw_rise > RELEASE_EDGES || w_rise < 0 || w_rise > RELEASE_EDGES
+            || ar_rise < 0 || ar_rise > RELEASE_EDGES) begin
+            fail($sformatf("core cycle %0d: %s: readies high at axil_clk_out edge aw %0d, w %0d, ar %0d after axil_rst_n rose, allowed %0d",
+                           core_cycle, label, aw_rise, w_rise, ar_rise, RELEASE_EDGES));
+        end
+        if (!(aw_taken && w_taken && b_taken)) begin
+            fail($sformatf("core cycle %0d: %s: write after the release not answered in %0d axil_clk_out edges (address %b, data %b, response %b)",
+                           core_cycle, label, RESPONSE_EDGES, aw_taken, w_taken, b_taken));
+        end
+        if (!(ar_taken && r_taken)) begin
+            fail($sformatf("core cycle %0d: %s: read after the release not answered in %0d axil_clk_out edges (address %b, data %b)",
+                           core_cycle, label, RESPONSE_EDGES, ar_taken, r_taken));
+        end else if (read_data !== 32'h44504501) begin
+            fail($sformatf("core cycle %0d: %s: ID read after the release gave %h", core_cycle, label, read_data));
+        end
+    endtask
+
+    // One reset sequence with a write and a read from the register release on
+    int reset_cases = 0;
+
+    task automatic reset_case(input string label, input int core_fall, input int core_rise, input int axil_fall,
+                              input int axil_rise, input bit with_noc);
+        bit [31:0] value;
+        value = 32'h2468_0000 + 32'(reset_cases);
+        reset_cases++;
+        raise_irq();
+        $display("core cycle %0d: %s", core_cycle, label);
+        fork
+            drive_resets(core_fall, core_rise, axil_fall, axil_rise, with_noc);
+            begin
+                @(posedge axil_rst_n);
+                transfers_after_release(label, value);
+            end
+        join
+        repeat (10) @(posedge core_clk);
+        core_in_reset = 1'b0;
+        expect_register(CONFIDENCE, value, {label, ": CONFIDENCE written after the release"});
+    endtask
+
+    task automatic run_reset_together();
+        int holds [2] = '{12, 40};
+        watchdog_cycles = core_cycle + 20000;
+
+        // All three resets fall together, axil_rst_n rises up to four core cycles either side of core_rst_n
+        foreach (holds[h]) begin
+            for (int spacing = -4; spacing <= 4; spacing++) begin
+                reset_case($sformatf("resets together for %0d core cycles, axil_rst_n released %0d cycles after core_rst_n",
+                                     holds[h], spacing), 0, holds[h], 0, holds[h] + spacing, 1'b1);
+            end
+        end
+
+        // axil_rst_n falls later, both rise together
+        for (int delay = 2; delay <= 14; delay++) begin
+            reset_case($sformatf("axil_rst_n falls %0d core cycles after core_rst_n, both released at 40", delay),
+                       0, 40, delay, 40, 1'b1);
+        end
+        $display("%0d reset sequences", reset_cases);
+    endtask
+
+    task automatic run_reset_overlap();
+        int core_fall, axil_fall;
+        watchdog_cycles = core_cycle + 20000;
+
+        // axil_rst_n low 12 core cycles, core_rst_n low 10, core_rst_n released `apart` cycles after axil_rst_n
+        for (int apart = -12; apart <= 12; apart++) begin
+            axil_fall = 2 + apart < 0 ? -(2 + apart) : 0;
+            core_fall = axil_fall + 2 + apart;
+            reset_case($sformatf("axil_rst_n low for 12 core cycles and core_rst_n for 10, core_rst_n released %0d cycles after axil_rst_n",
+                                 apart), core_fall, core_fall + 10, axil_fall, axil_fall + 12, 1'b0);
+        end
+        $display("%0d reset sequences", reset_cases);
+    endtask
+
+    // Split a list of tests, as in +test=reset_together,reset_overlap
+    string test_list [$];
+
+    task automatic split_tests(input string names);
+        int start;
+        start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                if (i > start) test_list.push_back(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
         keep_going = $test$plusargs("keep_going");
+        split_tests(test_name);
         case (test_name)
             "workload", "frame_order": load_case("workload");
             "reset_core": load_case("reset_core");
@@ -1444,20 +1648,25 @@ module dpe_top_tb;
         power_up();
         if (case_filter != 3) axil_write(FILTER, 32'(case_filter));
         if (case_confidence != 32'h40001000) axil_write(CONFIDENCE, 32'(case_confidence));
-        case (test_name)
-            "workload": run_workload();
-            "backpressure": run_backpressure();
-            "slow_source": run_slow_source();
-            "reset_core": run_reset_core();
-            "reset_axil": run_reset_axil();
-            "reset_noc": run_reset_noc();
-            "noc": run_noc();
-            "bad_dest": run_bad_dest();
-            "registers": run_registers();
-            "commit": run_commit();
-            "frame_order": run_frame_order();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (test_list[t]) begin
+            if (test_list.size() > 1) $display("core cycle %0d: test %s", core_cycle, test_list[t]);
+            case (test_list[t])
+                "workload": run_workload();
+                "backpressure": run_backpressure();
+                "slow_source": run_slow_source();
+                "reset_core": run_reset_core();
+                "reset_axil": run_reset_axil();
+                "reset_noc": run_reset_noc();
+                "noc": run_noc();
+                "bad_dest": run_bad_dest();
+                "registers": run_registers();
+                "commit": run_commit();
+                "frame_order": run_frame_order();
+                "reset_together": run_reset_together();
+                "reset_overlap": run_reset_overlap();
+                default: fail($sformatf("unknown test %s", test_list[t]));
+            endcase
+        end
         finish_run();
     end
 
