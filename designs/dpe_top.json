@@ -85,7 +85,7 @@
       "+test=frame_order",
       "+test=bad_dest",
       "+test=registers",
-      "+test=reset_together,reset_overlap"
+      "+test=reset_together,reset_overlap,tiles_reset"
     ]
   },
   "spec": "doc/spec.rst",

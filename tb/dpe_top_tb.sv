@@ -649,9 +649,13 @@ module dpe_top_tb;
         output_beat[number] = 0;
     endtask
 
+    // Mode 2 holds a beat with m_axis_tlast until the core edge last_beat_edge
+    longint last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+
     function automatic bit sink_ready();
         case (ready_mode)
             1: return ((mix(32'(core_cycle)) & 3) != 0) && ((core_cycle % 4000) > 350);
+            2: return !(m_axis_tvalid && m_axis_tlast) || core_cycle + 1 >= last_beat_edge;
             default: return 1'b1;
         endcase
     endfunction
@@ -700,6 +704,17 @@ module dpe_top_tb;
         held = m_axis_tvalid && !m_axis_tready;
         held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
         if (powered && m_axis_tvalid && m_axis_tready) check_output(m_axis_tdata, int'(m_axis_tuser), m_axis_tlast);
+    end
+
+    // Count the last beats that leave m_axis, as the port shows them
+    int port_tiles = 0;
+    longint port_tile_edge = -1;
+
+    always @(posedge core_clk) begin
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) begin
+            port_tiles <= port_tiles + 1;
+            port_tile_edge <= core_cycle + 1;
+        end
     end
 
     // Abandon tiles in flight at a core reset
@@ -1588,6 +1603,8 @@ module dpe_top_tb;
 
     task automatic run_reset_together();
         int holds [2] = '{12, 40};
+        int first_case;
+        first_case = reset_cases;
         watchdog_cycles = core_cycle + 20000;
 
         // All three resets fall together, axil_rst_n rises up to four core cycles either side of core_rst_n
@@ -1603,11 +1620,13 @@ module dpe_top_tb;
             reset_case($sformatf("axil_rst_n falls %0d core cycles after core_rst_n, both released at 40", delay),
                        0, 40, delay, 40, 1'b1);
         end
-        $display("%0d reset sequences", reset_cases);
+        $display("%0d reset sequences", reset_cases - first_case);
     endtask
 
     task automatic run_reset_overlap();
         int core_fall, axil_fall;
+        int first_case;
+        first_case = reset_cases;
         watchdog_cycles = core_cycle + 20000;
 
         // axil_rst_n low 12 core cycles, core_rst_n low 10, core_rst_n released `apart` cycles after axil_rst_n
@@ -1617,7 +1636,80 @@ module dpe_top_tb;
             reset_case($sformatf("axil_rst_n low for 12 core cycles and core_rst_n for 10, core_rst_n released %0d cycles after axil_rst_n",
                                  apart), core_fall, core_fall + 10, axil_fall, axil_fall + 12, 1'b0);
         end
-        $display("%0d reset sequences", reset_cases);
+        $display("%0d reset sequences", reset_cases - first_case);
+    endtask
+
+    // Hold a tile's last beat at m_axis across a core reset, and let it go at edge k
+    localparam int LAST_BEAT_EDGES = 9;
+    localparam int TILES_RESET_CYCLES = 8;
+
+    task automatic run_tiles_reset();
+        bit [31:0] counted_before, counted;
+        int port_start, port_before, tile;
+        longint edge_zero;
+
+        // Take the case's settings back from a test that ran before in the same run
+        axil_write(FILTER, 32'(case_filter));
+        axil_write(CONFIDENCE, 32'(case_confidence));
+        commit_pose(0);
+        axil_read(TILES_OUT, counted_before);
+        port_start = port_tiles;
+        ready_mode = 2;
+        @(posedge core_clk);
+        start_frames(1);
+        for (int k = 0; k < LAST_BEAT_EDGES; k++) begin
+            watchdog_cycles = core_cycle + 3 * TILE_CYCLES;
+            tile = k % case_tiles;
+            last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+            queue_tile(tile);
+
+            // Wait for the last beat to stand at the port
+            do begin
+                @(negedge core_clk);
+                #0.1;
+            end while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && m_axis_tready === 1'b0));
+            repeat (3) @(negedge core_clk);
+
+            // Core reset between edges 0 and 1, low for eight cycles, and the beat let go for edge k
+            edge_zero = core_cycle + 2;
+            last_beat_edge = edge_zero + k;
+            port_before = port_tiles;
+            do begin
+                @(posedge core_clk);
+                #(RESET_OFFSET_NS);
+            end while (core_cycle < edge_zero);
+            core_rst_n = 1'b0;
+            core_in_reset = 1'b1;
+            repeat (TILES_RESET_CYCLES) @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            core_rst_n = 1'b1;
+            repeat (2) @(posedge core_clk);
+            cut_tiles();
+            repeat (10) @(posedge core_clk);
+            core_in_reset = 1'b0;
+            last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+
+            // Compare TILES_OUT with the last beats seen at the port
+            axil_read(TILES_OUT, counted);
+            if (port_tiles != port_before) begin
+                $display("core cycle %0d: k %0d: last beat of tile %0d taken at edge %0d of the core reset, TILES_OUT %0d, port count %0d",
+                         core_cycle, k, tile, port_tile_edge - edge_zero, counted, counted_before + port_tiles - port_start);
+            end else begin
+                $display("core cycle %0d: k %0d: last beat of tile %0d not taken, TILES_OUT %0d, port count %0d",
+                         core_cycle, k, tile, counted, counted_before + port_tiles - port_start);
+            end
+            if (k == 0 && (port_tiles != port_before + 1 || port_tile_edge != edge_zero)) begin
+                fail($sformatf("core cycle %0d: the last beat let go for edge 0 was not taken there", core_cycle));
+            end
+            // Judge each edge on its own after a miss, from the count that TILES_OUT gave
+            if (counted != counted_before + 32'(port_tiles - port_start)) begin
+                fail($sformatf("core cycle %0d: k %0d: TILES_OUT reads %0d, but %0d last beats left m_axis",
+                               core_cycle, k, counted, counted_before + port_tiles - port_start));
+                counted_before = counted;
+                port_start = port_tiles;
+            end
+        end
+        ready_mode = 0;
     endtask
 
     // Split a list of tests, as in +test=reset_together,reset_overlap
@@ -1664,6 +1756,7 @@ module dpe_top_tb;
                 "frame_order": run_frame_order();
                 "reset_together": run_reset_together();
                 "reset_overlap": run_reset_overlap();
+                "tiles_reset": run_tiles_reset();
                 default: fail($sformatf("unknown test %s", test_list[t]));
             endcase
         end
