@@ -5,7 +5,7 @@ module dpe_top_xcheck;
 
     localparam int RESET_CYCLES = 16;
     localparam int CHECK_FROM = 10;
-    localparam int AXIL_RESET_CYCLES = 24;
+    localparam int AXIL_CHECK_FROM = 5;
     localparam int IDLE_CYCLES = 300;
     localparam int NOC_BEATS = 4;
     localparam int TILE_BEATS = 1 + 128 + 576;
@@ -27,9 +27,9 @@ module dpe_top_xcheck;
     end
 
     // Device under test
-    logic         core_rst_n = 1'b1;
-    logic         axil_rst_n = 1'b1;
-    logic         noc_rst_n = 1'b1;
+    logic         core_rst_n = 1'b0;
+    logic         axil_rst_n = 1'b0;
+    logic         noc_rst_n = 1'b0;
 
     logic [255:0] s_axis_tdata = '0;
     logic [2:0]   s_axis_tdest = '0;
@@ -353,27 +353,23 @@ module dpe_top_xcheck;
         no_reset = $test$plusargs("no_reset");
         $display("xcheck dpe_top: reset from an unknown state%s", no_reset ? ", reset withheld" : "");
 
-        // Reset all three domains
+        // Hold all three domains in reset from power-up
         phase = "reset";
-        repeat (2) @(posedge core_clk);
-        core_rst_n <= no_reset;
-        axil_rst_n <= no_reset;
-        noc_rst_n <= no_reset;
-        repeat (CHECK_FROM) @(posedge core_clk);
-        checking = 1'b1;
+        core_rst_n = no_reset;
+        axil_rst_n = no_reset;
+        noc_rst_n = no_reset;
         mark = unknown_count;
+        repeat (AXIL_CHECK_FROM) @(posedge core_clk);
+        checking_axil = 1'b1;
+        repeat (CHECK_FROM - AXIL_CHECK_FROM) @(posedge core_clk);
+        checking = 1'b1;
         repeat (RESET_CYCLES - CHECK_FROM) @(posedge core_clk);
         core_rst_n <= 1'b1;
         axil_rst_n <= 1'b1;
         noc_rst_n <= 1'b1;
         @(posedge core_clk);
-        check_known("reset", mark, $sformatf("last %0d core cycles of reset, register outputs not yet watched", RESET_CYCLES - CHECK_FROM));
-
-        // Wait for the register domain
-        // The divided clock stops while both resets are low, so the register
-        // domain takes its reset only after the release.
-        repeat (AXIL_RESET_CYCLES) @(posedge core_clk);
-        checking_axil = 1'b1;
+        check_known("reset", mark, $sformatf("register outputs from core edge %0d and core outputs from edge %0d of a %0d-cycle reset",
+                                             AXIL_CHECK_FROM, CHECK_FROM, RESET_CYCLES));
 
         // Idle
         phase = "idle";
