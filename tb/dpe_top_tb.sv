@@ -1520,7 +1520,7 @@ module dpe_top_tb;
     task automatic transfers_after_release(input string label, input bit [31:0] value);
         longint released;
         longint axil_edges_then;
-        int edges;
+        int edges, cycles;
         int aw_rise, w_rise, ar_rise;
         bit aw_taken, w_taken, ar_taken, b_taken, r_taken;
         bit aw_now, w_now, ar_now, b_now, r_now;
@@ -1540,8 +1540,10 @@ module dpe_top_tb;
         ar_rise = -1;
         {aw_taken, w_taken, ar_taken, b_taken, r_taken} = '0;
         edges = 0;
-        while (!(b_taken && r_taken) && edges < RESPONSE_EDGES) begin
+        cycles = 0;
+        while (!(b_taken && r_taken) && edges < RESPONSE_EDGES && cycles < 4 * RESPONSE_EDGES) begin
             @(negedge core_clk);
+            cycles++;
             edges = int'(axil_cycle - released);
             if (aw_rise < 0 && s_axil_awready === 1'b1) aw_rise = edges;
             if (w_rise < 0 && s_axil_wready === 1'b1) w_rise = edges;
@@ -1583,6 +1585,10 @@ module dpe_top_tb;
         {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bready, s_axil_rready} = '0;
         $display("core cycle %0d: %s: awready at axil edge %0d, wready at %0d, arready at %0d after the release",
                  core_cycle, label, aw_rise, w_rise, ar_rise);
+        if (edges < RESPONSE_EDGES && !(b_taken && r_taken)) begin
+            fail($sformatf("core cycle %0d: %s: axil_clk_out rose only %0d times in the %0d core cycles after the release",
+                           core_cycle, label, edges, cycles));
+        end
 
         // Judge the readies, then the responses
         if (aw_rise < 0 || aw_rise > RELEASE_EDGES || w_rise < 0 || w_rise > RELEASE_EDGES
