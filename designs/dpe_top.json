@@ -84,7 +84,8 @@
       "+test=commit",
       "+test=frame_order",
       "+test=bad_dest",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_together,reset_overlap,tiles_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -318,7 +318,7 @@ module dpe_top_tb;
         $display("case %s: %0d poses, %0d tiles", name, case_poses, case_tiles);
     endtask
 
-    // Reset monitor: readies low from the third edge after a reset input falls
+    // Reset monitor: readies low from the third edge after a reset input falls, and m_axis_tvalid too once powered
     int core_reset_edges = 0;
     int axil_reset_edges = 0;
     int noc_reset_edges = 0;
@@ -333,7 +333,7 @@ module dpe_top_tb;
 
     always @(negedge core_clk) begin
         if (core_reset_edges >= 3) begin
-            if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 6'b0 || (core_reset_edges >= 5 && m_axis_tvalid !== 1'b0)) begin
+            if (s_axis_tready !== 1'b0 || s_axis_dest_ready !== 6'b0 || ((powered || core_reset_edges >= 5) && m_axis_tvalid !== 1'b0)) begin
                 fail($sformatf("core cycle %0d: %0d edges into core reset, tready %b dest_ready %b m_axis_tvalid %b",
                                core_cycle, core_reset_edges, s_axis_tready, s_axis_dest_ready, m_axis_tvalid));
             end
@@ -348,6 +348,48 @@ module dpe_top_tb;
                                core_cycle, axil_reset_edges));
             end
         end
+    end
+
+    // Register port held in core cycles, since axil_clk_out may stop while the register domain is in reset
+    // A failure is reported once a reset, so that +keep_going goes on to the next sequence.
+    int axil_core_edges = 0;
+    bit axil_hold_failed = 1'b0;
+
+    always @(posedge core_clk) axil_core_edges <= axil_rst_n ? 0 : axil_core_edges + 1;
+
+    always @(negedge core_clk) begin
+        if (axil_rst_n) axil_hold_failed = 1'b0;
+        if (powered && !axil_rst_n && axil_core_edges >= 5 && !axil_hold_failed) begin
+            if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'b0) begin
+                axil_hold_failed = 1'b1;
+                fail($sformatf("core cycle %0d: %0d core edges into register reset, awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
+                               core_cycle, axil_core_edges, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                               s_axil_rvalid, irq));
+            end
+        end
+    end
+
+    // Register reset stages against the register clock
+    // The two stages of the register domain run on core_clk and reach axil_clk through a two-cycle path in the
+    // constraints, so neither may change at a core edge that is followed by a rising edge of axil_clk. The bench
+    // names the stages and the divider inside dpe_clk_rst, so a rename stops the build. Changes from or to X are
+    // not counted, because they are no edge of the hardware.
+    logic [1:0] stages_seen = 2'bxx;
+    logic       divider_seen = 1'bx;
+    bit         stages_changed = 1'b0;
+
+    always @(negedge core_clk) begin
+        logic [1:0] stages;
+        logic       divider;
+        stages = {dut.u_clk_rst.axil_ready_q, dut.u_clk_rst.axil_logic_q};
+        divider = dut.u_clk_rst.divider_q;
+        if (stages_changed && divider_seen === 1'b0 && divider === 1'b1) begin
+            fail($sformatf("core cycle %0d: a register reset stage changed at core edge %0d (ready %b logic %b) and axil_clk rose at the next",
+                           core_cycle, core_cycle - 1, stages_seen[1], stages_seen[0]));
+        end
+        stages_changed = !$isunknown({stages, stages_seen}) && stages != stages_seen;
+        stages_seen = stages;
+        divider_seen = divider;
     end
 
     always @(negedge noc_clk) begin
@@ -630,9 +672,13 @@ module dpe_top_tb;
         output_beat[number] = 0;
     endtask
 
+    // Mode 2 holds a beat with m_axis_tlast until the core edge last_beat_edge
+    longint last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+
     function automatic bit sink_ready();
         case (ready_mode)
             1: return ((mix(32'(core_cycle)) & 3) != 0) && ((core_cycle % 4000) > 350);
+            2: return !(m_axis_tvalid && m_axis_tlast) || core_cycle + 1 >= last_beat_edge;
             default: return 1'b1;
         endcase
     endfunction
@@ -681,6 +727,17 @@ module dpe_top_tb;
         held = m_axis_tvalid && !m_axis_tready;
         held_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
         if (powered && m_axis_tvalid && m_axis_tready) check_output(m_axis_tdata, int'(m_axis_tuser), m_axis_tlast);
+    end
+
+    // Count the last beats that leave m_axis, as the port shows them
+    int port_tiles = 0;
+    longint port_tile_edge = -1;
+
+    always @(posedge core_clk) begin
+        if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1) begin
+            port_tiles <= port_tiles + 1;
+            port_tile_edge <= core_cycle + 1;
+        end
     end
 
     // Abandon tiles in flight at a core reset
@@ -1412,9 +1469,296 @@ module dpe_top_tb;
         wait_tiles(tiles_expected);
     endtask
 
+    // Reset sequences
+    // Each input changes 0.3 ns after the core edge that the sequence names, counting from edge 0.
+    task automatic drive_resets(input int core_fall, input int core_rise, input int axil_fall, input int axil_rise,
+                                input bit with_noc);
+        int last;
+        last = core_rise > axil_rise ? core_rise : axil_rise;
+        @(posedge core_clk);
+        for (int edge_index = 0; edge_index <= last; edge_index++) begin
+            if (edge_index > 0) @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            if (edge_index == core_fall) begin
+                core_rst_n = 1'b0;
+                core_in_reset = 1'b1;
+                if (with_noc) noc_rst_n = 1'b0;
+            end
+            if (edge_index == axil_fall) axil_rst_n = 1'b0;
+            if (edge_index == core_rise) begin
+                core_rst_n = 1'b1;
+                if (with_noc) begin
+                    noc_rst_n = 1'b1;
+                    noc_last_release = noc_cycle;
+                end
+            end
+            if (edge_index == axil_rise) axil_rst_n = 1'b1;
+        end
+    endtask
+
+    // Set bad destination with its interrupt enabled, so that irq is high going into a reset
+    task automatic raise_irq();
+        int waited;
+        axil_write(IRQ_ENABLE, 32'h4);
+        bad_beat_cycle = -1;
+        bad_beats_left = 1;
+        while (bad_beats_left > 0) @(posedge core_clk);
+        waited = 0;
+        while (irq !== 1'b1 && waited < 40) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (irq !== 1'b1) fail($sformatf("core cycle %0d: irq low 40 core cycles after a bad destination", core_cycle));
+    endtask
+
+    // Write CONFIDENCE and read ID from the release of axil_rst_n on
+    // Handshakes are judged from the values at the core_clk falling edge before each axil_clk_out edge, so
+    // that a transfer taken at the first edge after the release is seen too.
+    localparam int RELEASE_EDGES = 4;
+    localparam int RESPONSE_EDGES = 24;
+
+    task automatic transfers_after_release(input string label, input bit [31:0] value);
+        longint released;
+        longint axil_edges_then;
+        int edges, cycles;
+        int aw_rise, w_rise, ar_rise;
+        bit aw_taken, w_taken, ar_taken, b_taken, r_taken;
+        bit aw_now, w_now, ar_now, b_now, r_now;
+        bit [31:0] read_data, data_now;
+        s_axil_awaddr = CONFIDENCE;
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = value;
+        s_axil_wstrb = 4'hF;
+        s_axil_wvalid = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_araddr = ID;
+        s_axil_arvalid = 1'b1;
+        s_axil_rready = 1'b1;
+        released = axil_cycle;
+        aw_rise = -1;
+        w_rise = -1;
+        ar_rise = -1;
+        {aw_taken, w_taken, ar_taken, b_taken, r_taken} = '0;
+        edges = 0;
+        cycles = 0;
+        while (!(b_taken && r_taken) && edges < RESPONSE_EDGES && cycles < 4 * RESPONSE_EDGES) begin
+            @(negedge core_clk);
+            cycles++;
+            edges = int'(axil_cycle - released);
+            if (aw_rise < 0 && s_axil_awready === 1'b1) aw_rise = edges;
+            if (w_rise < 0 && s_axil_wready === 1'b1) w_rise = edges;
+            if (ar_rise < 0 && s_axil_arready === 1'b1) ar_rise = edges;
+            aw_now = s_axil_awvalid && s_axil_awready === 1'b1;
+            w_now = s_axil_wvalid && s_axil_wready === 1'b1;
+            ar_now = s_axil_arvalid && s_axil_arready === 1'b1;
+            b_now = s_axil_bready && s_axil_bvalid === 1'b1;
+            r_now = s_axil_rready && s_axil_rvalid === 1'b1;
+            data_now = s_axil_rdata;
+            if (b_now && s_axil_bresp !== 2'b00) fail($sformatf("%s: bresp %b", label, s_axil_bresp));
+            axil_edges_then = axil_cycle;
+            @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            if (axil_cycle != axil_edges_then) begin
+                if (aw_now) begin
+                    aw_taken = 1'b1;
+                    s_axil_awvalid = 1'b0;
+                end
+                if (w_now) begin
+                    w_taken = 1'b1;
+                    s_axil_wvalid = 1'b0;
+                end
+                if (ar_now) begin
+                    ar_taken = 1'b1;
+                    s_axil_arvalid = 1'b0;
+                end
+                if (b_now) begin
+                    b_taken = 1'b1;
+                    s_axil_bready = 1'b0;
+                end
+                if (r_now) begin
+                    r_taken = 1'b1;
+                    read_data = data_now;
+                    s_axil_rready = 1'b0;
+                end
+            end
+        end
+        {s_axil_awvalid, s_axil_wvalid, s_axil_arvalid, s_axil_bready, s_axil_rready} = '0;
+        $display("core cycle %0d: %s: awready at axil edge %0d, wready at %0d, arready at %0d after the release",
+                 core_cycle, label, aw_rise, w_rise, ar_rise);
+        if (edges < RESPONSE_EDGES && !(b_taken && r_taken)) begin
+            fail($sformatf("core cycle %0d: %s: axil_clk_out rose only %0d times in the %0d core cycles after the release",
+                           core_cycle, label, edges, cycles));
+        end
+
+        // Judge the readies, then the responses
+        if (aw_rise < 0 || aw_rise > RELEASE_EDGES || w_rise < 0 || w_rise > RELEASE_EDGES
+            || ar_rise < 0 || ar_rise > RELEASE_EDGES) begin
+            fail($sformatf("core cycle %0d: %s: readies high at axil_clk_out edge aw %0d, w %0d, ar %0d after axil_rst_n rose, allowed %0d",
+                           core_cycle, label, aw_rise, w_rise, ar_rise, RELEASE_EDGES));
+        end
+        if (!(aw_taken && w_taken && b_taken)) begin
+            fail($sformatf("core cycle %0d: %s: write after the release not answered in %0d axil_clk_out edges (address %b, data %b, response %b)",
+                           core_cycle, label, RESPONSE_EDGES, aw_taken, w_taken, b_taken));
+        end
+        if (!(ar_taken && r_taken)) begin
+            fail($sformatf("core cycle %0d: %s: read after the release not answered in %0d axil_clk_out edges (address %b, data %b)",
+                           core_cycle, label, RESPONSE_EDGES, ar_taken, r_taken));
+        end else if (read_data !== 32'h44504501) begin
+            fail($sformatf("core cycle %0d: %s: ID read after the release gave %h", core_cycle, label, read_data));
+        end
+    endtask
+
+    // One reset sequence with a write and a read from the register release on
+    int reset_cases = 0;
+
+    task automatic reset_case(input string label, input int core_fall, input int core_rise, input int axil_fall,
+                              input int axil_rise, input bit with_noc);
+        bit [31:0] value;
+        value = 32'h2468_0000 + 32'(reset_cases);
+        reset_cases++;
+        raise_irq();
+        $display("core cycle %0d: %s", core_cycle, label);
+        fork
+            drive_resets(core_fall, core_rise, axil_fall, axil_rise, with_noc);
+            begin
+                @(posedge axil_rst_n);
+                transfers_after_release(label, value);
+            end
+        join
+        repeat (10) @(posedge core_clk);
+        core_in_reset = 1'b0;
+        expect_register(CONFIDENCE, value, {label, ": CONFIDENCE written after the release"});
+    endtask
+
+    task automatic run_reset_together();
+        int holds [2] = '{12, 40};
+        int first_case;
+        first_case = reset_cases;
+        watchdog_cycles = core_cycle + 20000;
+
+        // All three resets fall together, axil_rst_n rises up to four core cycles either side of core_rst_n
+        foreach (holds[h]) begin
+            for (int spacing = -4; spacing <= 4; spacing++) begin
+                reset_case($sformatf("resets together for %0d core cycles, axil_rst_n released %0d cycles after core_rst_n",
+                                     holds[h], spacing), 0, holds[h], 0, holds[h] + spacing, 1'b1);
+            end
+        end
+
+        // axil_rst_n falls later, both rise together
+        for (int delay = 2; delay <= 14; delay++) begin
+            reset_case($sformatf("axil_rst_n falls %0d core cycles after core_rst_n, both released at 40", delay),
+                       0, 40, delay, 40, 1'b1);
+        end
+        $display("%0d reset sequences", reset_cases - first_case);
+    endtask
+
+    task automatic run_reset_overlap();
+        int core_fall, axil_fall;
+        int first_case;
+        first_case = reset_cases;
+        watchdog_cycles = core_cycle + 20000;
+
+        // axil_rst_n low 12 core cycles, core_rst_n low 10, core_rst_n released `apart` cycles after axil_rst_n
+        for (int apart = -12; apart <= 12; apart++) begin
+            axil_fall = 2 + apart < 0 ? -(2 + apart) : 0;
+            core_fall = axil_fall + 2 + apart;
+            reset_case($sformatf("axil_rst_n low for 12 core cycles and core_rst_n for 10, core_rst_n released %0d cycles after axil_rst_n",
+                                 apart), core_fall, core_fall + 10, axil_fall, axil_fall + 12, 1'b0);
+        end
+        $display("%0d reset sequences", reset_cases - first_case);
+    endtask
+
+    // Hold a tile's last beat at m_axis across a core reset, and let it go at edge k
+    localparam int LAST_BEAT_EDGES = 9;
+    localparam int TILES_RESET_CYCLES = 8;
+
+    task automatic run_tiles_reset();
+        bit [31:0] counted_before, counted;
+        int port_start, port_before, tile;
+        longint edge_zero;
+
+        // Take the case's settings back from a test that ran before in the same run
+        axil_write(FILTER, 32'(case_filter));
+        axil_write(CONFIDENCE, 32'(case_confidence));
+        commit_pose(0);
+        axil_read(TILES_OUT, counted_before);
+        port_start = port_tiles;
+        ready_mode = 2;
+        @(posedge core_clk);
+        start_frames(1);
+        for (int k = 0; k < LAST_BEAT_EDGES; k++) begin
+            watchdog_cycles = core_cycle + 3 * TILE_CYCLES;
+            tile = k % case_tiles;
+            last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+            queue_tile(tile);
+
+            // Wait for the last beat to stand at the port
+            do begin
+                @(negedge core_clk);
+                #0.1;
+            end while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && m_axis_tready === 1'b0));
+            repeat (3) @(negedge core_clk);
+
+            // Core reset between edges 0 and 1, low for eight cycles, and the beat let go for edge k
+            edge_zero = core_cycle + 2;
+            last_beat_edge = edge_zero + k;
+            port_before = port_tiles;
+            do begin
+                @(posedge core_clk);
+                #(RESET_OFFSET_NS);
+            end while (core_cycle < edge_zero);
+            core_rst_n = 1'b0;
+            core_in_reset = 1'b1;
+            repeat (TILES_RESET_CYCLES) @(posedge core_clk);
+            #(RESET_OFFSET_NS);
+            core_rst_n = 1'b1;
+            repeat (2) @(posedge core_clk);
+            cut_tiles();
+            repeat (10) @(posedge core_clk);
+            core_in_reset = 1'b0;
+            last_beat_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+
+            // Compare TILES_OUT with the last beats seen at the port
+            axil_read(TILES_OUT, counted);
+            if (port_tiles != port_before) begin
+                $display("core cycle %0d: k %0d: last beat of tile %0d taken at edge %0d of the core reset, TILES_OUT %0d, port count %0d",
+                         core_cycle, k, tile, port_tile_edge - edge_zero, counted, counted_before + port_tiles - port_start);
+            end else begin
+                $display("core cycle %0d: k %0d: last beat of tile %0d not taken, TILES_OUT %0d, port count %0d",
+                         core_cycle, k, tile, counted, counted_before + port_tiles - port_start);
+            end
+            if (k == 0 && (port_tiles != port_before + 1 || port_tile_edge != edge_zero)) begin
+                fail($sformatf("core cycle %0d: the last beat let go for edge 0 was not taken there", core_cycle));
+            end
+            // Judge each edge on its own after a miss, from the count that TILES_OUT gave
+            if (counted != counted_before + 32'(port_tiles - port_start)) begin
+                fail($sformatf("core cycle %0d: k %0d: TILES_OUT reads %0d, but %0d last beats left m_axis",
+                               core_cycle, k, counted, counted_before + port_tiles - port_start));
+                counted_before = counted;
+                port_start = port_tiles;
+            end
+        end
+        ready_mode = 0;
+    endtask
+
+    // Split a list of tests, as in +test=reset_together,reset_overlap
+    string test_list [$];
+
+    task automatic split_tests(input string names);
+        int start;
+        start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                if (i > start) test_list.push_back(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
         keep_going = $test$plusargs("keep_going");
+        split_tests(test_name);
         case (test_name)
             "workload", "frame_order": load_case("workload");
             "reset_core": load_case("reset_core");
@@ -1425,20 +1769,26 @@ module dpe_top_tb;
         power_up();
         if (case_filter != 3) axil_write(FILTER, 32'(case_filter));
         if (case_confidence != 32'h40001000) axil_write(CONFIDENCE, 32'(case_confidence));
-        case (test_name)
-            "workload": run_workload();
-            "backpressure": run_backpressure();
-            "slow_source": run_slow_source();
-            "reset_core": run_reset_core();
-            "reset_axil": run_reset_axil();
-            "reset_noc": run_reset_noc();
-            "noc": run_noc();
-            "bad_dest": run_bad_dest();
-            "registers": run_registers();
-            "commit": run_commit();
-            "frame_order": run_frame_order();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (test_list[t]) begin
+            if (test_list.size() > 1) $display("core cycle %0d: test %s", core_cycle, test_list[t]);
+            case (test_list[t])
+                "workload": run_workload();
+                "backpressure": run_backpressure();
+                "slow_source": run_slow_source();
+                "reset_core": run_reset_core();
+                "reset_axil": run_reset_axil();
+                "reset_noc": run_reset_noc();
+                "noc": run_noc();
+                "bad_dest": run_bad_dest();
+                "registers": run_registers();
+                "commit": run_commit();
+                "frame_order": run_frame_order();
+                "reset_together": run_reset_together();
+                "reset_overlap": run_reset_overlap();
+                "tiles_reset": run_tiles_reset();
+                default: fail($sformatf("unknown test %s", test_list[t]));
+            endcase
+        end
         finish_run();
     end
 
