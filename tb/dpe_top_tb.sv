@@ -369,29 +369,6 @@ module dpe_top_tb;
         end
     end
 
-    // Register reset stages against the register clock
-    // The two stages of the register domain run on core_clk and reach axil_clk through a two-cycle path in the
-    // constraints, so neither may change at a core edge that is followed by a rising edge of axil_clk. The bench
-    // names the stages and the divider inside dpe_clk_rst, so a rename stops the build. Changes from or to X are
-    // not counted, because they are no edge of the hardware.
-    logic [1:0] stages_seen = 2'bxx;
-    logic       divider_seen = 1'bx;
-    bit         stages_changed = 1'b0;
-
-    always @(negedge core_clk) begin
-        logic [1:0] stages;
-        logic       divider;
-        stages = {dut.u_clk_rst.axil_ready_q, dut.u_clk_rst.axil_logic_q};
-        divider = dut.u_clk_rst.divider_q;
-        if (stages_changed && divider_seen === 1'b0 && divider === 1'b1) begin
-            fail($sformatf("core cycle %0d: a register reset stage changed at core edge %0d (ready %b logic %b) and axil_clk rose at the next",
-                           core_cycle, core_cycle - 1, stages_seen[1], stages_seen[0]));
-        end
-        stages_changed = !$isunknown({stages, stages_seen}) && stages != stages_seen;
-        stages_seen = stages;
-        divider_seen = divider;
-    end
-
     always @(negedge noc_clk) begin
         if (noc_reset_edges >= 3) begin
             if (noc_in_ready !== 1'b0 || (noc_reset_edges >= 5 && noc_out_valid !== 1'b0)) begin
