@@ -359,7 +359,7 @@ module dpe_top_tb;
 
     always @(negedge core_clk) begin
         if (axil_rst_n) axil_hold_failed = 1'b0;
-        if (powered && !axil_rst_n && axil_core_edges >= 5 && !axil_hold_failed) begin
+        if (powered && !axil_rst_n && axil_core_edges >= 4 && !axil_hold_failed) begin
             if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq} !== 6'b0) begin
                 axil_hold_failed = 1'b1;
                 fail($sformatf("core cycle %0d: %0d core edges into register reset, awready %b wready %b arready %b bvalid %b rvalid %b irq %b",

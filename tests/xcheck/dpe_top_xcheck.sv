@@ -5,7 +5,7 @@ module dpe_top_xcheck;
 
     localparam int RESET_CYCLES = 16;
     localparam int CHECK_FROM = 10;
-    localparam int AXIL_CHECK_FROM = 5;
+    localparam int AXIL_CHECK_FROM = 4;
     localparam int IDLE_CYCLES = 300;
     localparam int NOC_BEATS = 4;
     localparam int TILE_BEATS = 1 + 128 + 576;
