@@ -268,7 +268,7 @@ signoff-b0:
 
 # Continuous integration
 # Every step runs, and the last line counts them. Any failing step fails CI.
-CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top \
+CI_STEPS := bench-engine bench-top xcheck-engine xcheck-top reset-unit \
 	synth-engine place-engine floorplan-engine slack-engine early-engine equiv-engine check-targets-engine \
 	abstract synth-top place-top floorplan-top slack-top early-top equiv-top check-targets-top \
 	final-engine routed-engine equiv-engine final-top routed-top equiv-top
@@ -291,6 +291,18 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf build
+
+# Reset unit and register file through overlapping resets
+# RESET_UNIT_ARGS=+define+BAD_STEP breaks the stage timing to show a failure.
+RESET_UNIT_ARGS ?=
+RESET_UNIT_FILES := rtl/cell_sync2.v rtl/cell_test_mux.v rtl/cell_clock_buffer.v rtl/cell_clock_mux.v \
+	rtl/cell_clock_gate.v rtl/dpe_clk_rst.v rtl/dpe_regs.v tests/unit/reset_unit_tb.sv
+
+.PHONY: reset-unit
+reset-unit:
+	mkdir -p build/unit/reset
+	printf '%s\n' $(RESET_UNIT_FILES) $(sort $(wildcard sim/*/*.v)) > build/unit/reset/files.f
+	$(call run_simulation,reset_unit_tb,build/unit/reset/files.f,$(RESET_UNIT_ARGS),build/unit/reset/sim.log)
 
 # Control outputs known after reset, in four states from an unknown start
 .PHONY: xcheck xcheck-engine xcheck-top

@@ -69,10 +69,13 @@ set_false_path -hold -from [get_ports noc_rst_n] -to $noc_first_stage
 # while the divider is held, and change only at a core_clk edge at which
 # axil_clk rises or after which it does not rise at the next edge. Their paths
 # into the register domain and to its ports therefore have two core_clk
-# cycles. The top testbench asserts that timing of the stages in every test.
-set axil_reset_stages [get_pins {u_clk_rst.axil_ready_q*/CLK u_clk_rst.axil_logic_q*/CLK}]
-set_multicycle_path 2 -setup -start -from $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
-set_multicycle_path 1 -hold -start -from $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+# cycles. The paths are named through the functional inputs of the stages'
+# bypass cells, because the scan swap renames the stage registers after the
+# constraints are first read. The reset unit's own test asserts that timing
+# of the stages.
+set axil_reset_stages [get_pins {u_clk_rst.u_axil_ready_bypass.u_cell/B1 u_clk_rst.u_axil_logic_bypass.u_cell/B1}]
+set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
 
 # Scan paths
 # With scan_en at 0 every flip-flop ignores its scan input, so the chains carry
