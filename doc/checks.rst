@@ -6,9 +6,10 @@ through a synchronizer, and a NoC link that must keep exactly three register
 stages. The sign-off command does not trace scan chains, does not start a
 simulation from an unknown state, and does not measure the SLVT share, the NoC
 stages or the hold buffer share, and it does not prove the functional false
-paths on the scan inputs. Four checks of the project cover these. Each
-prints a line for every check as it runs, ends with ``N passed, N failed`` and
-exits with a non-zero code on any failure.
+paths on the scan inputs or the two-cycle paths of the register reset
+stages. Five checks of the project cover these. Each reports its checks as
+it runs, ends with a count or a pass line, and exits with a non-zero code on
+any failure.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +29,10 @@ exits with a non-zero code on any failure.
    * - ``make scan-proof-engine``, ``make scan-proof-top``
      - ``build/<level>/final.v``, or ``placed.v`` before routing
      - 15 seconds at the engine, 20 at the top
+   * - ``make reset-unit``
+     - the RTL of the reset unit and register file, and
+       ``tests/unit/reset_unit_tb.sv``
+     - a few seconds
 
 ``make scan-sim``, ``make xcheck``, ``make check-targets`` and ``make
 scan-proof`` run both levels, the engine first. Build the placed levels with
@@ -175,11 +180,12 @@ complete, so a bench that stalls cannot pass.
        421 result beats
 
 At the engine, the outputs are watched after four cycles of reset. At the top,
-all three resets are held low for 16 core cycles and the core and NoC outputs
-are watched after ten. The AXI4-Lite outputs and ``irq`` are
-watched only from 24 core cycles after the release, because the divided clock
-stops while both ``core_rst_n`` and ``axil_rst_n`` are low, so the register
-domain takes its reset after the release.
+all three resets are low from the start for 16 core cycles and are released
+in one instant. The AXI4-Lite readies and valids and ``irq`` are watched from
+the fourth core edge of the reset, the edge by which the interface
+description says they have fallen, and the core and NoC outputs from the
+tenth. All of them are then watched without a break through the release and
+the transfers.
 
 .. list-table:: RTL results
    :header-rows: 1
@@ -189,14 +195,25 @@ domain takes its reset after the release.
    * - engine
      - 6 passed, 0 failed
    * - top
-     - 4 passed, 6 failed
+     - 10 passed, 0 failed
 
-At the top, ``m_axis_tlast`` stays X from reset until the first result beat
-(18,533 samples). The collector loads it from the unreset skid register and
-buffers through a gated clock, and only ``m_axis_tvalid`` has a reset. Every
-other watched output is known. With ``m_axis_tlast`` cleared by the core reset
-in a scratch copy of ``dpe_collector.v``, the same bench gives 10 passed, 0
-failed.
+Reset unit
+----------
+
+``make reset-unit`` runs ``tests/unit/reset_unit_tb.sv`` on the reset unit and
+the register file alone, in the simulator, in a few seconds. It powers up with
+every reset low, asserts ``core_rst_n`` and ``axil_rst_n`` together and
+releases them up to four core cycles apart, lets ``axil_rst_n`` fall 2 to 14
+core cycles after ``core_rst_n``, and overlaps the two with releases up to
+twelve core cycles apart. After every sequence it checks that the register
+outputs and ``irq`` were 0 from the fourth core edge of the register reset,
+that the readies came up within four ``axil_clk_out`` edges, and that a write
+was answered and reads back. Throughout, it asserts that the two register
+reset stages never change at a core edge that is followed by a rising edge of
+``axil_clk``, which is what the two-cycle paths of those stages in
+constraints/dpe_top.func.sdc rest on. ``RESET_UNIT_ARGS=+define+BAD_STEP``
+forces the stages to step at every core edge, and the assertion then fails.
+The test ends with ``RESET UNIT PASS`` or a non-zero exit.
 
 Targets
 -------
