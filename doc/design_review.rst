@@ -176,3 +176,32 @@ Second review
        so hold is checked on data and scan paths with the bypass.
      - shift-mode timing of the top (placed: ``signoff run --early``; routed:
        not yet run)
+
+Faults found in the first layout
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - While ``core_rst_n`` and ``axil_rst_n`` are both low the divider is
+       held, and the register domain's reset stages ran on ``axil_clk``. The
+       register file took no reset then, so its readies, valids and ``irq``
+       kept their values (unknown from power-up), and a write taken just
+       after the release was dropped by the late reset.
+     - The register reset synchronizer and stages run on ``core_clk`` and
+       gate the register outputs, and the logic stays in reset for two
+       ``axil_clk`` edges after the divider starts again.
+     - ``bench:reset_together``, ``bench:reset_overlap``, ``make
+       reset-unit``, ``make xcheck-top``
+   * - 2
+     - A tile's last beat taken at the edge at which the core reset reaches
+       the collector was not counted in ``TILES_OUT``.
+     - ``m_axis_tvalid`` falls with the port copy of the core ready stage, a
+       cycle before the logic reset.
+     - ``bench:tiles_reset``
