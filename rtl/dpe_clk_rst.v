@@ -60,6 +60,20 @@ module dpe_clk_rst (
         end
     end
 
+    // Follow the divider's phase in a register of its own
+    // axil_rise_next_q is 1 when axil_clk rises at the next core edge. The
+    // register reset stages read it instead of the divider, so that the
+    // divider's output stays a clock net alone.
+    reg axil_rise_next_q;
+
+    always @(posedge core_clk) begin
+        if (!divider_rst_n) begin
+            axil_rise_next_q <= 1'b1;
+        end else begin
+            axil_rise_next_q <= ~axil_rise_next_q;
+        end
+    end
+
     // Buffer, bypass and forward the divided clock
     wire divided_clk;
 
@@ -147,7 +161,7 @@ module dpe_clk_rst (
     // divider has been held, the ready stage waits for the first rising edge
     // of axil_clk, which clears the ready registers behind the ports, and the
     // logic stage then holds the register file in reset for two more edges.
-    wire axil_step = divider_run_q ? ~divider_q : ~divider_sync_n;
+    wire axil_step = divider_run_q ? axil_rise_next_q : ~divider_sync_n;
     wire axil_sync_n;
     reg  axil_clock_seen_q;
     reg  axil_ready_q;
