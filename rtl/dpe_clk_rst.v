@@ -13,6 +13,7 @@ module dpe_clk_rst (
 
     output wire core_ready_rst_n,
     output wire core_port_rst_n,
+    output wire core_out_rst_n,
     output wire core_logic_rst_n,
     output wire [5:0] core_link_rst_n,
     output wire axil_ready_rst_n,
@@ -96,11 +97,13 @@ module dpe_clk_rst (
 
     // Core reset stages
     // The stream ready ports get a copy of the ready stage of their own, so
-    // that the register can stand beside the ports. Each engine link gets one
-    // too, and keeps its logic stage beside the engine.
+    // that the register can stand beside the ports, and the output stream's
+    // valid gets another beside its own ports. Each engine link gets one too,
+    // and keeps its logic stage beside the engine.
     wire       core_sync_n;
     reg        core_ready_q;
     reg        core_port_q;
+    reg        core_out_q;
     reg        core_logic_q;
     reg  [5:0] core_link_q;
 
@@ -113,6 +116,7 @@ module dpe_clk_rst (
     always @(posedge core_clk) begin
         core_ready_q <= core_sync_n;
         core_port_q  <= core_sync_n;
+        core_out_q   <= core_sync_n;
         core_logic_q <= core_ready_q;
         core_link_q  <= {6{core_sync_n}};
     end
@@ -130,6 +134,13 @@ module dpe_clk_rst (
         .test       (core_rst_n),
         .test_mode  (scan_mode),
         .muxed      (core_port_rst_n)
+    );
+
+    cell_test_mux u_core_out_bypass (
+        .functional (core_out_q),
+        .test       (core_rst_n),
+        .test_mode  (scan_mode),
+        .muxed      (core_out_rst_n)
     );
 
     cell_test_mux u_core_logic_bypass (

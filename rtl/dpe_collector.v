@@ -3,7 +3,7 @@
 module dpe_collector (
     input  wire         core_clk,
     input  wire         core_rst_n,
-    input  wire         core_port_rst_n,
+    input  wire         core_out_rst_n,
     input  wire         scan_en,
 
     input  wire [5:0]   coll_valid,
@@ -222,9 +222,9 @@ module dpe_collector (
     // Lower the output valid with the ready stage
     // It then falls a cycle before the logic reset, so no beat leaves at the
     // edge that clears tile_done.
-    reg          tvalid_q;
+    reg          m_axis_tvalid_q;
 
-    assign m_axis_tvalid = tvalid_q & core_port_rst_n;
+    assign m_axis_tvalid = m_axis_tvalid_q & core_out_rst_n;
 
     wire         output_free = ~m_axis_tvalid | m_axis_tready;
     wire         output_load = output_free & (skid_valid_q | load);
@@ -262,17 +262,17 @@ module dpe_collector (
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            tvalid_q      <= 1'b0;
-            m_axis_tlast  <= 1'b0;
-            skid_valid_q  <= 1'b0;
-            tile_done     <= 1'b0;
+            m_axis_tvalid_q <= 1'b0;
+            m_axis_tlast    <= 1'b0;
+            skid_valid_q    <= 1'b0;
+            tile_done       <= 1'b0;
         end else begin
             if (output_load) begin
-                m_axis_tlast <= skid_valid_q ? skid_last_q : chosen[128];
+                m_axis_tlast    <= skid_valid_q ? skid_last_q : chosen[128];
             end
-            tvalid_q      <= ~output_free | skid_valid_q | load;
-            skid_valid_q  <= ~output_free & (skid_valid_q | load);
-            tile_done     <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
+            m_axis_tvalid_q <= ~output_free | skid_valid_q | load;
+            skid_valid_q    <= ~output_free & (skid_valid_q | load);
+            tile_done       <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
         end
     end
 

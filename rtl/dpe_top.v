@@ -60,6 +60,7 @@ module dpe_top (
     wire       axil_clk;
     wire       core_ready_rst_n;
     wire       core_port_rst_n;
+    wire       core_out_rst_n;
     wire       core_logic_rst_n;
     wire [5:0] core_link_rst_n;
     wire [5:0] engine_rst_n;
@@ -79,6 +80,7 @@ module dpe_top (
         .axil_clk_out     (axil_clk_out),
         .core_ready_rst_n (core_ready_rst_n),
         .core_port_rst_n  (core_port_rst_n),
+        .core_out_rst_n   (core_out_rst_n),
         .core_logic_rst_n (core_logic_rst_n),
         .core_link_rst_n  (core_link_rst_n),
         .axil_ready_rst_n (axil_ready_rst_n),
@@ -244,7 +246,7 @@ module dpe_top (
     dpe_collector u_collector (
         .core_clk        (core_clk),
         .core_rst_n      (core_logic_rst_n),
-        .core_port_rst_n (core_port_rst_n),
+        .core_out_rst_n  (core_out_rst_n),
         .scan_en         (scan_en),
         .coll_valid      (coll_valid),
         .coll_data       (coll_data),

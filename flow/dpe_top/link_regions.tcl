@@ -89,13 +89,18 @@ proc port_span {pattern} {
 # The ports stand on the north edge above the middle engine, so the registers
 # go to the north side of the spine under the same span, below the band of the
 # north links. The input registers take the ports alone, and the stagger
-# registers that lower s_axis_dest_ready go with them.
+# registers that lower s_axis_dest_ready go with them. The output registers
+# take the reset stage that lowers m_axis_tvalid.
 set north_engine [$block findInst u_engine4]
 set y1 [expr {double([[$north_engine getBBox] yMin]) / $dbu - 2.0 * $gap - $depth}]
 set y0 [expr {$y1 - 2.0 * $depth}]
 
 lassign [port_span m_axis_*] x0 x1
-fence stream_out [cells_matching "u_collector.m_axis_t*"] $x0 $y0 $x1 $y1
+set stream_out [concat \
+  [cells_matching "u_collector.m_axis_t*"] \
+  [cells_matching "u_clk_rst.core_out_q*"] \
+  [cells_matching "u_clk_rst.u_core_out_bypass*"]]
+fence stream_out $stream_out $x0 $y0 $x1 $y1
 
 set stream_in [concat \
   [cells_matching "u_distributor.in_*"] \

@@ -24,6 +24,7 @@ module reset_unit_tb;
     wire       axil_clk_out;
     wire       core_ready_rst_n;
     wire       core_port_rst_n;
+    wire       core_out_rst_n;
     wire       core_logic_rst_n;
     wire [5:0] core_link_rst_n;
     wire       axil_ready_rst_n;
@@ -42,6 +43,7 @@ module reset_unit_tb;
         .axil_clk_out     (axil_clk_out),
         .core_ready_rst_n (core_ready_rst_n),
         .core_port_rst_n  (core_port_rst_n),
+        .core_out_rst_n   (core_out_rst_n),
         .core_logic_rst_n (core_logic_rst_n),
         .core_link_rst_n  (core_link_rst_n),
         .axil_ready_rst_n (axil_ready_rst_n),
