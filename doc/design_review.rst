@@ -202,6 +202,6 @@ Faults found in the first layout
    * - 2
      - A tile's last beat taken at the edge at which the core reset reaches
        the collector was not counted in ``TILES_OUT``.
-     - ``m_axis_tvalid`` falls with the port copy of the core ready stage, a
-       cycle before the logic reset.
+     - ``m_axis_tvalid`` falls with a copy of the core ready stage of its
+       own, a cycle before the logic reset.
      - ``bench:tiles_reset``
