@@ -91,3 +91,9 @@ eco-b0-9637512,dpe_engine,signoff,20.0,,5.3,,0,11914,,79217,,,signoff-whole.rst
 eco-b0-9637512,dpe_top,signoff,10.6,,7.3,,0,17386,,93747,,,signoff-whole.rst
 flat-mean-9637512,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,flat-timing.rst
 flat-mean-b0-9637512,dpe_top,flat timing of B0 with ports from the mean,19.9,0,5.3,,,,,,,,flat-timing.rst
+place-reset-1,dpe_top,placement,-331.6,,,,,,,,,,reset-register-domain.rst
+place-reset-2,dpe_top,placement,-140.5,-12913,5.4,,,,,88743,,,reset-register-domain.rst
+place-reset-3,dpe_top,placement,0.7,,3.7,,,,,87386,,,reset-register-domain.rst
+route-reset-3,dpe_top,tree step on placed engine views,,,,,,,,,,,reset-register-domain.rst
+route-reset-4,dpe_top,tree step,-92.4,-1728,11.8,,,,,,,,reset-register-domain.rst
+route-reset-5,dpe_top,routed with route repair,19.7,0,12.2,0,0,,,268638,,,reset-register-domain.rst
