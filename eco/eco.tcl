@@ -381,8 +381,48 @@ if {$::env(ECO_ROUTED_ROUNDS) > 0 && ($::slew_misses > 0 || $::hold_slack < 0)} 
 # had left at -0.3 ps, gave the top a minimum period 8.4 ps over the clock
 # period, where the A0 view's stood 23.1 ps under it.
 if {$::setup_slack < $::env(ECO_SWAP_SETUP_MARGIN)} {
+  set swap_cells [lindex [layout_snapshot] 0]
   repair_timing -setup -setup_margin $::env(ECO_SWAP_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint -verbose
-  orfs_write_db $results/5_2_route.odb
+
+  # Route again the nets of the cells that the swap changed in size
+  # A footprint can hold cells of other drive strengths whose pins lie
+  # elsewhere: on the top of 3200fb2 the swap took rebuffer19210 from BUFx4f
+  # to BUFx5, whose input pin its old wire no longer reached. A change of
+  # threshold voltage alone keeps the cell's layout.
+  set swapped_nets [dict create]
+  foreach inst [$block getInsts] {
+    set old_master [regsub {_(R|L|SL)$} [lindex [dict get $swap_cells [$inst getName]] 0] ""]
+    if {$old_master eq [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set swapped_nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $swapped_nets]} {
+    global_route -start_incremental
+    dict for {name net} $swapped_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: threshold swap, [dict size $swapped_nets] nets of swapped cells routed again"
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+    set count [regexp -all {violation type} [read $report]]
+    close $report
+    if {$count} {
+      error "ECO: threshold swap left $count router violations, see eco_route_drc.rpt"
+    }
+    orfs_write_db $results/5_2_route.odb
+    extract_wires $results/5_2_route.spef
+  } else {
+    orfs_write_db $results/5_2_route.odb
+  }
   report_figures "threshold swap"
 }
 
