@@ -369,6 +369,30 @@ module dpe_top_tb;
         end
     end
 
+    // Register port changes a whole core cycle ahead of axil_clk_out
+    // The register outputs come from registers on axil_clk and from reset
+    // stages on core_clk. An output that changes at a core edge at which
+    // axil_clk_out does not rise must not be followed by a rising edge of
+    // axil_clk_out at the next core edge, since the AXI4-Lite master would
+    // then see it after one core cycle, not two.
+    logic [5:0] axil_port_seen = 6'bx;
+    bit         axil_edge_seen = 1'b0;
+    bit         axil_port_early = 1'b0;
+
+    always @(posedge axil_clk_out) axil_edge_seen = 1'b1;
+
+    always @(negedge core_clk) begin
+        logic [5:0] port;
+        port = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq};
+        if (powered && axil_port_early && axil_edge_seen) begin
+            fail($sformatf("core cycle %0d: a register output changed one core cycle before a rising edge of axil_clk_out",
+                           core_cycle));
+        end
+        axil_port_early = !axil_edge_seen && !$isunknown({port, axil_port_seen}) && port != axil_port_seen;
+        axil_port_seen = port;
+        axil_edge_seen = 1'b0;
+    end
+
     always @(negedge noc_clk) begin
         if (noc_reset_edges >= 3) begin
             if (noc_in_ready !== 1'b0 || (noc_reset_edges >= 5 && noc_out_valid !== 1'b0)) begin
