@@ -24,6 +24,14 @@ tables come from the routed build of commit 3bb564b, read with ``make
 views-a0`` (scripts/handoff.mk), and the outline, the pins, the power grid
 and the feed points have not moved since (the grid since af27689).
 
+The design after release 1.0 mends two faults of the reset scheme (the
+register file's reset while the divider is held, and ``TILES_OUT`` at a core
+reset), and its top was laid out again. Its outline, pins, grid and engine
+are those of release 1.0. The figures in these notes are still release
+1.0's, because the hand-off views of the new top were not written and its B0
+was not signed off. The port reset timing in the interface description
+(section Resets) is that of the new design.
+
 Outline and pins
 ----------------
 

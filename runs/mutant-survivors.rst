@@ -263,3 +263,20 @@ The bench times are those of a machine with a load of about 9, so they
 vary by a second or two a run. The top's mutants run was not repeated on
 3bb564b, so its caught counts before the change were not measured here. Its
 survivors are those of the earlier runs.
+
+Register reset fix
+------------------
+
+The whole sign-off of the top of 3200fb2 drew another set of mutants from
+the changed RTL and left four alive: 23 (a luma memory's chip enable stuck
+at 1 in one engine), 26, 92 and 104. Mutant 26 inverts the reset condition of
+``axil_rise_next_q`` in ``dpe_clk_rst``, so that the register reset stages
+step at every core edge instead of only where the two-cycle paths of the
+constraints allow. In zero-delay simulation the register domain samples
+the stages in the same time step, so no port showed it. The top bench of
+8d290d3 adds a check at the ports: no AXI4-Lite ready, valid or ``irq`` may
+change at a core edge at which ``axil_clk_out`` does not rise and then meet
+a rising edge at the next core edge. With mutant 26 applied by hand to a
+copy of the RTL, ``test=reset_together,reset_overlap,tiles_reset`` fails at
+core cycle 2212; every top test passes on the RTL itself. The sign-off's
+mutants check was not run again with that bench, and 23 was not examined.
