@@ -174,3 +174,89 @@ below -37 ps. Copies of a placed summary gave:
      - fails: ``placement not legal``
    * - without a slack line
      - fails: ``no setup_slack_ps line``
+
+Sign-off and checks of the new layouts
+--------------------------------------
+
+The A0 engine, rebuilt from the unchanged RTL, matches release 1.0's
+``final.def`` (3fff9a47) and says SIGNOFF PASS with 28 checks (setup +6.2 ps,
+hold +10.3 ps, IR 0.368%). The routed top of 3200fb2 came out of the flow at
+setup +19.7 ps and hold +12.2 ps after three rounds of routed repair, with
+no router violation. Its whole sign-off gave::
+
+    figures: ... setup_slack_ns=0.019704 hold_slack_ns=0.012185 ...
+    SIGNOFF FAIL dpe_top (not signed off): 27 passed; failed: exceptions; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 3 hours 31 minutes, of which DRC on 656 of the die's 3,276
+windows took most, beside the builds of the ECO and of CI.
+
+The exceptions check failed on the two multicycle paths of the register reset
+stages::
+
+    fail paths: 2 of 13 exceptions match no path in any mode: set_multicycle_path at constraints/dpe_top.func.sdc:77, set_multicycle_path at constraints/dpe_top.func.sdc:78
+
+The same sign-off applies them: its setup report at SS times
+``u_clk_rst.axil_ready_q`` to ``s_axil_arready`` from the ``core_clk`` edge
+at 0.7407 ns to the ``axil_clk_out`` edge at 2.2221 ns. A copy of the check's
+own session, stopped before the exceptions are applied, found 1,424 paths
+through the ready stage's bypass pin and 12 from ``core_clk`` to ``axil_clk_out``,
+and none once ``-from core_clk`` was added to the first query, which is how
+the two exceptions are written. The check is listed as a 'tool:' row; the
+exceptions were not rewritten, since the layout was built with them.
+
+The mutants left four alive at the top (23, 26, 92, 104). Mutant 26 inverts
+the reset of ``axil_rise_next_q``, so that the register reset stages step at
+every core edge. Simulation hides it, because the register domain samples
+the stages in the time step in which they change. The top bench now checks
+at the ports that no AXI4-Lite ready, valid or ``irq`` changes one core cycle
+before a rising edge of ``axil_clk_out``. The RTL with that mutant fails
+``reset_together`` at core cycle 2212, and the mended RTL passes every top
+test.
+
+Flat timing of the A0 layouts meets setup (+5.2 ps at SS, inside the
+engines), hold (+10.3 ps at FF) and shift mode, but the routed ``core_clk``
+tree misses its balance at SS::
+
+    core_clk_insertion_top            611.7  ok    reported, mean of 26038 registers
+    core_clk_insertion_u_engine0      598.7  ok    reported, mean of 14599 registers
+    core_clk_insertion_u_engine2      639.7  ok    reported, mean of 14599 registers
+    core_clk_insertion_u_engine5      639.8  ok    reported, mean of 14599 registers
+    core_clk_balance_ps                41.1  FAIL  at most 37.0, between group means
+
+The tree step's estimate had put the six engine pins within 13.2 ps. The east
+column's pins came out late once the trunk was routed, and the routed repair
+does not touch the tree. At FF the balance is 19.5 ps. The flat IR analysis
+gives release 1.0's figures to the 0.01 mV.
+
+``make ci`` on a clean clone of 679e01e was stopped during the routed top.
+Of its 23 steps 21 passed. slack-top failed at -49.4 ps, on the setup
+multiplier's final adder (``lower_q[32]`` to ``product[41]``, eight full
+adders), and early-top failed on the exceptions check before its 'tool:' row
+was listed.
+
+B0
+--
+
+The B0 engine's ECO gave release 1.0's layout again (d06d509e). The top's ECO
+first stopped on an unrouted net. The threshold swap, held to the cell
+footprint, had taken ``rebuffer19210`` from BUFx4f to BUFx5, whose input pin
+its old wire no longer reached. The ECO now routes again the nets of every
+cell that the swap changed other than in threshold voltage; it routed two
+and ended at setup +19.1 ps and hold +7.2 ps, with 68 pins over the 110 ps
+slew limit, the north input wires as in release 1.0. ``make eco-checks``
+passes at both levels (largest move 1.512 um at the top, added cells 0.53%,
+hold buffers 2.76%). eqcheck proves both B0 netlists equivalent to A0's.
+Flat timing of B0 meets setup (+19.9 ps at SS), hold (+5.3 ps at FF with
+B0's 10 ps uncertainty) and shift mode, and misses the core_clk balance by
+the same tree (41.3 ps). The B0 top's partial sign-off, ``signoff run
+signoff/dpe_top_b0.toml --only slack,electrical,frozen``, gave::
+
+    PASS  frozen       5 of 5 items passed, 442 s
+    OPEN  electrical   9 of 13 items passed, 847 s
+            fail slew/func/SS: 63 pins over; worst load_slew27046/A 0.142 ns (at most 0.11), load_slew36737/A 0.1323 ns (at most 0.11)
+    PASS  slack        36 of 36 items passed, 855 s
+    figures: period_ns=0.7407 setup_slack_ns=0.020055 hold_slack_ns=0.007185
+
+The whole B0 sign-offs were not run on these layouts, so the flat IR
+analysis of B0, which reads the B0 top sign-off's power report, was not run
+either.

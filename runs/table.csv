@@ -97,3 +97,9 @@ place-reset-3,dpe_top,placement,0.7,,3.7,,,,,87386,,,reset-register-domain.rst
 route-reset-3,dpe_top,tree step on placed engine views,,,,,,,,,,,reset-register-domain.rst
 route-reset-4,dpe_top,tree step,-92.4,-1728,11.8,,,,,,,,reset-register-domain.rst
 route-reset-5,dpe_top,routed with route repair,19.7,0,12.2,0,0,,,268638,,,reset-register-domain.rst
+signoff-3200fb2,dpe_engine,signoff,6.2,0,10.3,,0,11900,14601,79078,14599,0.118,reset-register-domain.rst
+signoff-3200fb2,dpe_top,signoff,19.7,0,12.2,,0,16846,,90953,,0.118,reset-register-domain.rst
+eco-b0-679e01e,dpe_top,signoff partial,20.1,,7.2,,,,,,,,reset-register-domain.rst
+flat-mean-3200fb2,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,reset-register-domain.rst
+flat-mean-b0-679e01e,dpe_top,flat timing of B0 with ports from the mean,19.9,0,5.3,,,,,,,,reset-register-domain.rst
+ci-679e01e,dpe_top,placement,-49.4,-663,4.0,,,,,86889,,,reset-register-domain.rst
