@@ -31,6 +31,9 @@ define run_synthesis
 	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)" "$(7)" 2>&1 | tee $(5)/synth.log
 endef
 
+# Options of laypnr's repair that the top's placement hook reads
+PLACE_TOOL_OPTIONS := tools/place_options.tcl
+
 # Layout flow
 # laypnr's tree builder takes limits on skew and slew of its own, which the
 # level's settings give as CTS_MAX_SKEW and CTS_MAX_SLEW (ps).
@@ -49,6 +52,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(CURDIR)/$(3) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	PLACE_TOOL_OPTIONS=$(CURDIR)/$(PLACE_TOOL_OPTIONS) \
 	$(FLOW_SETTINGS)
 
 # $(1) level, $(2) netlist, $(3) SDC
