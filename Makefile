@@ -90,7 +90,7 @@ $(ENGINE)/placed.def: $(ENGINE)/place.inputs
 place-top: $(TOP)/placed.def
 
 $(TOP)/place.inputs: $(TOP)/synth.v $(ENGINE_LEF) FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE_LIB) constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl $(PLACE_TOOL_OPTIONS),$(FLOW_DONT_USE))
 
 $(TOP)/placed.def: $(TOP)/place.inputs
 	$(call run_placement,dpe_top,$(TOP)/synth.v,$(TOP_LAYOUT_SDC))
@@ -124,7 +124,7 @@ $(ENGINE)/final.def: $(ENGINE)/final.inputs
 final-top: $(TOP)/final.def
 
 $(TOP)/final.inputs: $(TOP)/synth.v $(ENGINE)/final.def FORCE
-	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl scripts/extract_final.tcl,$(FLOW_DONT_USE))
+	$(call record_inputs,$< $(ENGINE_LEF) $(ENGINE)/dpe_engine_slow.lib $(ENGINE)/dpe_engine_fast.lib $(ENGINE)/dpe_engine.gds constraints/dpe_top.func.sdc $(TOP_LAYOUT_SDC) $(wildcard flow/dpe_top/* flow/common/*) scripts/export_layout.tcl tools/parasitics.tcl $(PLACE_TOOL_OPTIONS) scripts/extract_final.tcl,$(FLOW_DONT_USE))
 
 # The top gets a repair of its own on the routed database, read with its
 # extracted wires, before fill.

@@ -5,6 +5,13 @@
 # chain through buffers only, so an inverter pair on a chain hop would break
 # it. Inverters already in the netlist can still be resized.
 set_dont_use [concat $::env(DONT_USE_CELLS) INV* CKINV*]
+
+# Read the repair options of the layout tool
+# They set how much area the repair may spend for the period.
+if {![info exists ::env(PLACE_TOOL_OPTIONS)]} {
+  error "Placement repair: PLACE_TOOL_OPTIONS is not set"
+}
+source $::env(PLACE_TOOL_OPTIONS)
 estimate_parasitics -placement
 
 # Repair setup
