@@ -76,11 +76,12 @@ set_false_path -hold -from [get_ports noc_rst_n] -to $noc_first_stage
 # into the register domain and to its ports therefore have two core_clk
 # cycles. The paths are named through the functional inputs of the stages'
 # bypass cells, because the scan swap renames the stage registers after the
-# constraints are first read. The reset unit's own test asserts that timing
-# of the stages.
+# constraints are first read. Only the two stage registers, on core_clk, drive
+# those pins, so the pins and the capturing clocks name the paths alone. The
+# reset unit's own test asserts that timing of the stages.
 set axil_reset_stages [get_pins {u_clk_rst.u_axil_ready_bypass.u_cell/B1 u_clk_rst.u_axil_logic_bypass.u_cell/B1}]
-set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
-set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+set_multicycle_path 2 -setup -start -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
+set_multicycle_path 1 -hold -start -through $axil_reset_stages -to [get_clocks {axil_clk axil_clk_out}]
 
 # Scan paths
 # With scan_en at 0 every flip-flop ignores its scan input, so the chains carry
