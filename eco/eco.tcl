@@ -365,9 +365,39 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # It replaces a wide rule for the nets left over the limit, which the router
 # wrote at the least width (tools/README.rst) and which left the worst net of
 # the engine's trial in turns that the repair did not take up.
+# The repair legalizes its repeaters among the cells around them, and on the
+# top of 2dbe1e5 it moved two leaf buffers of the A0 clock tree by 0.05 and
+# 0.16 um, which the frozen tree forbids. The tree's cells are locked while
+# it runs.
+proc clock_tree_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
 if {$::env(ECO_ROUTED_ROUNDS) > 0 && ($::slew_misses > 0 || $::hold_slack < 0)} {
   set ::eco_route_args $route_args
+  set tree_locked {}
+  foreach inst [clock_tree_cells] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend tree_locked $inst
+    }
+  }
+  puts "ECO: [llength $tree_locked] clock tree cells locked for the routed repair"
   eco_routed_repair $::env(ECO_ROUTED_ROUNDS) $::env(ECO_SLEW_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(RCX_RULES)
+  foreach inst $tree_locked {
+    $inst setPlacementStatus PLACED
+  }
   orfs_write_db $results/5_2_route.odb
   extract_wires $results/5_2_route.spef
   report_figures "routed repair"
@@ -457,6 +487,25 @@ foreach inst [$block getInsts] {
 set total [llength [$block getInsts]]
 puts "ECO: [expr {$total - [dict size $original_cells]}] cells added to [dict size $original_cells],\
   $resized resized, $moved moved, largest move [format %.3f $largest] um"
+
+# Check that the clock tree stands as in A0
+# A tree cell that moved or changed its master fails the stage here, before
+# fill and export.
+set tree_changed {}
+foreach inst [clock_tree_cells] {
+  set name [$inst getName]
+  if {![dict exists $original_cells $name]} {
+    lappend tree_changed "$name (added)"
+    continue
+  }
+  if {[dict get $original_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend tree_changed $name
+  }
+}
+if {[llength $tree_changed]} {
+  error "ECO: [llength $tree_changed] clock tree cells changed: [lrange $tree_changed 0 9]"
+}
+puts "ECO: the clock tree's cells stand as in A0"
 
 # Keep the functional constraints for fill and the final report
 write_sdc $results/5_1_grt.sdc
