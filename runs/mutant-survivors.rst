@@ -278,5 +278,7 @@ the stages in the same time step, so no port showed it. The top bench of
 change at a core edge at which ``axil_clk_out`` does not rise and then meet
 a rising edge at the next core edge. With mutant 26 applied by hand to a
 copy of the RTL, ``test=reset_together,reset_overlap,tiles_reset`` fails at
-core cycle 2212; every top test passes on the RTL itself. The sign-off's
-mutants check was not run again with that bench, and 23 was not examined.
+core cycle 2212; every top test passes on the RTL itself. The whole
+sign-off of the top of 2dbe1e5, with that bench and the same RTL, left
+three alive, 23, 92 and 104, each described as in the run of 3200fb2, and
+caught 26. Mutant 23 was not examined.

@@ -103,3 +103,6 @@ eco-b0-679e01e,dpe_top,signoff partial,20.1,,7.2,,,,,,,,reset-register-domain.rs
 flat-mean-3200fb2,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,reset-register-domain.rst
 flat-mean-b0-679e01e,dpe_top,flat timing of B0 with ports from the mean,19.9,0,5.3,,,,,,,,reset-register-domain.rst
 ci-679e01e,dpe_top,placement,-49.4,-663,4.0,,,,,86889,,,reset-register-domain.rst
+ci-2dbe1e5,dpe_top,placement,-26.9,-27,4.8,,,,,86776,,,ci-placed-slack-exceptions.rst
+final-2dbe1e5,dpe_top,route,9.5,0,12.0,,0,17009,,91258,,0.173,ci-placed-slack-exceptions.rst
+flat-mean-2dbe1e5,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,ci-placed-slack-exceptions.rst
