@@ -192,11 +192,27 @@ around them, and it moved the two leaf buffers. ``eco/eco.tcl`` now locks
 the clock tree's cells (the drivers of the clock nets, 2,377 here) while the
 routed repair runs, and fails the stage if any of them moved or changed.
 The ECO of the top was run again with the B0 engine left as it was (``-o
-build/dpe_engine_b0/final.def``); the B0 engine has not been made again with
-the changed script.
+build/dpe_engine_b0/final.def``). The B0 engine was then made again with the
+changed script (``make eco-engine THREADS=8``): its ``final.def`` (d06d509e),
+LEF and Liberty views are the same as before, and its GDS differs by
+checksum, so ``make eco-top`` would make the B0 top again.
 
 The second B0 top (``final.def`` 359efbc9) reads setup +6.4 ps at SS and
-hold +5.8 ps at FF in the flow's report. ``make eco-checks``: largest move
+hold +5.8 ps at FF in the flow's report. Its partial sign-off, ``signoff run
+signoff/dpe_top_b0.toml --only slack,electrical,frozen,exceptions -j 4``,
+gave::
+
+    PASS  frozen       5 of 5 items passed, 397 s
+    OPEN  electrical   9 of 13 items passed, 1249 s
+            fail slew/func/SS: 85 pins over; worst rebuffer48238/A 0.1465 ns (at most 0.11), rebuffer48233/A 0.1457 ns (at most 0.11) [open: ...]
+            fail slew/func/TT: 6 pins over; worst rebuffer48238/A 0.121 ns (at most 0.11), rebuffer48233/A 0.1202 ns (at most 0.11) [open: ...]
+    PASS  slack        36 of 36 items passed, 1254 s
+    PASS  exceptions   3 of 3 items passed, 4949 s
+    figures: period_ns=0.7407 setup_slack_ns=0.006861 hold_slack_ns=0.005518 exceptions=13 excepted_endpoints=2652 max_delays_ns=1.6498 multicycles=3
+
+All 85 pins at SS lie on the nets of north ports (a query of the routed
+database for the pins of the SS report), and the ``dpe_top_b0:exceptions``
+row was removed. ``make eco-checks``: largest move
 2.052 um at the top (0.432 um at the engine), added cells 0.46% (0.18%),
 hold buffers 2.65% (1.39%), all within their limits. Flat timing of B0
 (``make -k flat-timing-b0 THREADS=4``) meets setup (+16.8 ps at SS), hold
@@ -207,3 +223,6 @@ A partial sign-off of the B0 engine, ``signoff run
 signoff/dpe_engine_b0.toml --only electrical``, gave the two clock-tree pins
 of its 'tool:' row again (125.7 and 125.0 ps against the 110 ps data-net
 limit), with signoff 1.6d.
+
+``make equiv-eco THREADS=4``: eqcheck proves the B0 engine and the B0 top
+equivalent to their A0 netlists (exit 0 for both).
