@@ -13,10 +13,8 @@ Faults
   the -37 ps that the plan allows before the clock tree. The worst path was
   the setup multiplier's final adder, ``u_setup.u_multiplier.lower_q[32]`` to
   ``product[41]``, through seven full adders of RVT. The repair after
-  placement ended with::
-
-      [INFO RSZ-9933] Room was not short (30671 um^2 free, 195.5 % of the cells): further steps gained less than they cost (rows marked x). At this slack 1 % of the period is worth 1.9 % of area. ...
-      [INFO LPN-0116] The worst path runs from u_setup.u_multiplier.lower_q\[32\]$_DFF_P_/CLK to u_setup.u_multiplier.product\[41\]$_DFF_P_/D, with slack -48.115. It needs a period of 788.815 of core_clk.
+  placement ended at -48.1 ps on that path, and its log gave the reason
+  (quoted in the tool notes, section Repair after placement).
 
   The repair had stopped because each further step cost more area than its
   gain was worth at the tool's default price, while the rows held about twice
@@ -224,5 +222,5 @@ signoff/dpe_engine_b0.toml --only electrical``, gave the two clock-tree pins
 of its 'tool:' row again (125.7 and 125.0 ps against the 110 ps data-net
 limit), with signoff 1.6d.
 
-``make equiv-eco THREADS=4``: eqcheck proves the B0 engine and the B0 top
+``make equiv-eco THREADS=4``: the equivalence check proves the B0 engine and the B0 top
 equivalent to their A0 netlists (exit 0 for both).

@@ -278,8 +278,8 @@ Equivalence
 
 ``make equiv-eco-engine`` and ``make equiv-eco-top`` prove each B0 netlist
 equal to the A0 netlist of the same level, both taken from the final
-reports, without fill. On the builds of 131a0e2 both ended with
-``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0 and the scan
+reports, without fill. On the builds of 131a0e2 both ended equivalent
+(exit 0), with ``scan_en`` held at 0 and the scan
 outputs left out, as in ``make equiv``.
 
 Not checked

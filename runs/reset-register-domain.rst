@@ -247,7 +247,7 @@ cell that the swap changed other than in threshold voltage; it routed two
 and ended at setup +19.1 ps and hold +7.2 ps, with 68 pins over the 110 ps
 slew limit, the north input wires as in release 1.0. ``make eco-checks``
 passes at both levels (largest move 1.512 um at the top, added cells 0.53%,
-hold buffers 2.76%). eqcheck proves both B0 netlists equivalent to A0's.
+hold buffers 2.76%). The equivalence check proves both B0 netlists equivalent to A0's.
 Flat timing of B0 meets setup (+19.9 ps at SS), hold (+5.3 ps at FF with
 B0's 10 ps uncertainty) and shift mode, and misses the core_clk balance by
 the same tree (41.3 ps). The B0 top's partial sign-off, ``signoff run

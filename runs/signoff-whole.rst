@@ -577,7 +577,7 @@ DRC, LVS, routing, clocks and the mutants, and missed B0's slew limit on 32
 pins (worst ``m_axis_tdata[73]`` at 155.7 ps), min_period by 8.4 ps from the
 B0 engine view, shift-mode hold by 3.8 ps at FF on 16 endpoints, IR as in A0,
 and levels, since the B0 engine fails. ``make equiv-eco`` proved B0
-equivalent to A0 at both levels (eqcheck, exit 0).
+equivalent to A0 at both levels (the equivalence check, exit 0).
 
 Run of af27689
 --------------
@@ -828,9 +828,9 @@ mutants. Open::
     fail levels: dpe_engine build/signoff/dpe_engine_b0/report.json says OPEN
 
 The shift mode counts the same slew. ``make eco-checks equiv-eco``, the
-run's last step, ended at 01:53: the ECO limits pass as above, and eqcheck
-found both B0 netlists equivalent to their A0 netlists (``Verdict:
-EQUIVALENT``, scan_en held at 0). The run ended at 01:53.
+run's last step, ended at 01:53: the ECO limits pass as above, and the
+equivalence check found both B0 netlists equivalent to their A0 netlists
+(exit 0, scan_en held at 0). The run ended at 01:53.
 
 Build of df22c1d (A0, partial sign-off)
 ---------------------------------------
@@ -956,7 +956,7 @@ after the threshold swap; the top's left 62 pins (worst ``rebuffer41697/A``
     PASS added_cells: 472 added and 0 removed of 93281 cells, 0.51% against 4.0%
     PASS hold_share: 6970 hold buffers, 602.7 of 17386.2 um2 of cell area, 3.47% against 7.0%
 
-and ``make equiv-eco`` ended with ``Verdict: EQUIVALENT (exit 0)`` at both
+and ``make equiv-eco`` ended equivalent (exit 0) at both
 levels (``scan_en`` held at 0).
 
 The B0 engine passes 28 checks, frozen (ports, pins, outline, clock tree

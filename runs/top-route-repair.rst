@@ -146,9 +146,7 @@ the stage, the same ``Route repair`` lines (84 s for the stage) and the same
 flow figures, and ``make routed-top`` passed with an empty violation report.
 
 ``make equiv-top THREADS=2`` proved the repaired netlist of route-12 equal to
-the RTL in 26 s::
-
-    Verdict: EQUIVALENT (exit 0)
+the RTL in 26 s (equivalent, exit 0).
 
 What was tried and not kept
 ---------------------------
