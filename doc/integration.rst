@@ -229,12 +229,12 @@ engines' own minimum period, so it reads 723.7 ps, but the block needs
 Resets
 ------
 
-Each clock domain has its own active-low reset input. Each input is
-asynchronous and is released through a two-stage synchronizer on its own
-clock. Hold a reset low for at least four cycles of its domain's clock with
-the clock running. The domain's ready outputs fall within three clock edges
-after the input falls and rise within four after it rises. No port accepts a
-transfer while the logic behind it is in reset.
+Each clock domain has its own active-low reset input. No port accepts a
+transfer while the logic behind it is in reset. Each input is asynchronous
+and is released through a two-stage synchronizer, ``core_rst_n`` and
+``axil_rst_n`` on ``core_clk`` and ``noc_rst_n`` on ``noc_clk``. The interface
+description (section Resets) gives how long a reset must last, which clocks
+must run during it, and the edges at which each output falls and rises.
 
 .. list-table::
    :header-rows: 1
