@@ -251,21 +251,47 @@ proc engine_tree_path {} {
   error "Route repair: no engine view among the slow libraries"
 }
 
+# Size a delay buffer for the gap of a pin
+# Each cell is tried in turn on the buffer, and the one that leaves the
+# smallest gap stays; the gap left is returned.
+proc fit_delay_buffer {buffer pin cells target} {
+  set best ""
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    set left [expr {$target - [mean_clock_arrival $pin core_clk slow]}]
+    if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+      set best [list $cell $left]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  return [lindex $best 1]
+}
+
+# The delay buffer in front of a pin, or an empty string
+proc engine_delay_buffer {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match engine_clock_delay* [[$iterm getInst] getName]]} {
+      return [sta::db_to_sta_inst [$iterm getInst]]
+    }
+  }
+  return ""
+}
+
 # Clock the engines on the top registers
 # The tree builder puts each engine's clock pin ahead of the top registers by
-# the view's clock-tree path, on estimated wires. Routed, the top registers'
-# tree is slower than the estimate and the engines' pins are not: in the
-# whole sign-off of af27689 flat timing read the top registers at 650.9 ps at
-# SS and the middle engines' registers at 599.1 ps, where the tree step had
-# them balanced (600.9 ps against 362 to 377 ps pins and a path of 229 ps in
-# the build of 34ac9ac). Each engine's clock pin gets a chain of the delay
-# buffer for the gap that the extracted wires show at SS: buffers are added
-# while the gap left is over half the delay that the last one added, as the
-# timer reads it. A fixed 28 ps a buffer overshot: the trial on the route of
-# 34ac9ac put 2 buffers on u_engine5 for a gap of 42.2 ps, and flat timing
-# then read its registers 39.6 ps after the top's. The links between the spine and the engines had over 70 ps of
-# setup and hold slack at both corners in flat timing, which covers a shift
-# of that size.
+# the view's clock-tree path, on estimated wires. Routed, the pins do not
+# keep that offset: in the build of 2dbe1e5 they were 13.1 to 32.2 ps early
+# at SS. Each engine's clock pin that is more than
+# ROUTE_REPAIR_ENGINE_CLOCK_TOLERANCE_PS early gets a delay buffer, of the
+# cell among ROUTE_REPAIR_ENGINE_DELAY_CELLS whose delay, as the timer reads
+# it on the pin at SS, leaves the smallest gap; a buffer that leaves a larger
+# gap than none is taken out again. One fixed cell served badly: in the build
+# of 2dbe1e5 a BUFx2_ASAP7_75t_R added 54 to 57 ps, so the four engines that
+# took one came out 22 to 33 ps late, the two with 13 ps to go took none, and
+# flat timing read the engines' registers 42.1 ps apart at SS. The links
+# between the spine and the engines had over 70 ps of setup and hold slack at
+# both corners in flat timing, which covers a shift of that size.
 proc delay_engine_clocks {} {
   set tree_path [engine_tree_path]
   set top_pins {}
@@ -275,29 +301,56 @@ proc delay_engine_clocks {} {
     }
   }
   set top_mean [mean_clock_arrival $top_pins core_clk slow]
+  set target [expr {$top_mean - $tree_path}]
   puts [format "Route repair: core_clk top registers at %.1f ps at SS over %d pins, engine clock-tree path %.1f ps" \
     $top_mean [llength $top_pins] $tree_path]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match u_engine* [$inst getName]]} {
-      continue
+  set cells {}
+  foreach name $::env(ROUTE_REPAIR_ENGINE_DELAY_CELLS) {
+    set cell [get_lib_cells -quiet */$name]
+    if {![llength $cell]} {
+      error "Route repair: no delay cell $name"
     }
-    set pin [get_pins [$inst getName]/core_clk]
-    set arrival [mean_clock_arrival $pin core_clk slow]
-    set step $::env(ROUTE_REPAIR_GATE_DELAY_PS)
-    set count 0
-    while {$count < 4} {
-      set gap [expr {$top_mean - $tree_path - $arrival}]
-      puts [format "Route repair: %s/core_clk at %.1f ps, %.1f ps early after %d delay buffers" \
-        [$inst getName] $arrival $gap $count]
-      if {$gap < $step / 2.0} {
-        break
+    lappend cells [lindex $cell 0]
+  }
+  set tolerance $::env(ROUTE_REPAIR_ENGINE_CLOCK_TOLERANCE_PS)
+  set engines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_engine* [$inst getName]]} {
+      lappend engines [$inst getName]
+    }
+  }
+
+  # Two passes, since engines that share a leaf net change each other's
+  # arrival: the second sizes each buffer again on its neighbour's.
+  foreach pass {1 2} {
+    foreach name $engines {
+      set pin [get_pins $name/core_clk]
+      set arrival [mean_clock_arrival $pin core_clk slow]
+      set gap [expr {$target - $arrival}]
+      set buffer [engine_delay_buffer $pin]
+      if {$buffer ne ""} {
+        set left [fit_delay_buffer $buffer $pin $cells $target]
+        puts [format "Route repair: pass %d, %s/core_clk %.1f ps early, %s gives %.1f ps early" \
+          $pass $name $gap [get_property $buffer ref_name] $left]
+        continue
       }
-      insert_buffer -buffer_cell $::env(ROUTE_REPAIR_GATE_DELAY_CELL) -load_pins $pin \
-        -buffer_name engine_clock_delay -net_name engine_clock_delay
-      incr count
-      set later [mean_clock_arrival $pin core_clk slow]
-      set step [expr {max($later - $arrival, 1.0)}]
-      set arrival $later
+      if {$gap <= $tolerance} {
+        puts [format "Route repair: pass %d, %s/core_clk %.1f ps early, kept" $pass $name $gap]
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+        -buffer_name engine_clock_delay -net_name engine_clock_delay]
+      if {$buffer eq "" || $buffer eq "NULL"} {
+        error "Route repair: no delay buffer inserted before $name/core_clk"
+      }
+      set left [fit_delay_buffer $buffer $pin $cells $target]
+      if {abs($left) >= abs($gap)} {
+        remove_buffers [list $buffer]
+        puts [format "Route repair: pass %d, %s/core_clk %.1f ps early, no delay cell closes it" $pass $name $gap]
+        continue
+      }
+      puts [format "Route repair: pass %d, %s/core_clk %.1f ps early, %s gives %.1f ps early" \
+        $pass $name $gap [get_property $buffer ref_name] $left]
     }
   }
 }
