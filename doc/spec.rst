@@ -756,6 +756,8 @@ The core tree at the top is balanced to the engines' clock pins with the
 engines' own insertion delay counted. Each engine's timing view gives as that
 delay the mean insertion of the engine's port registers, so the top's tree
 lines those registers up with the spine's link registers that they talk to.
+After routing, each engine's clock pin that is early on the extracted wires
+gets a delay buffer sized to its gap.
 Inside the engine, the SRAM clock pins
 are on a branch of their own about 30 ps ahead of the registers that drive
 them, so that the 50 ps of SRAM input hold is met by skew rather than by
