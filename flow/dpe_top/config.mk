@@ -99,8 +99,9 @@ export ROUTE_REPAIR_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
 # must be able to give up
 export ROUTE_REPAIR_GATE_DELAY_PS = 28
 # The cells from which each engine's clock pin takes its delay buffer, and
-# the gap at SS, in ps, that it may keep without one. The cells span 10 to
-# 60 ps on an engine pin in three threshold voltages.
+# the gap at SS, in ps, that it may keep without one. On an engine pin of
+# the route of 2dbe1e5 they added 15.6 ps (BUFx12f, SLVT) to 55.2 ps (BUFx2,
+# RVT) at SS.
 export ROUTE_REPAIR_ENGINE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
   BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L \
   BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
