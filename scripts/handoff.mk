@@ -43,6 +43,10 @@ VIEWS_SIGNOFF_b0_dpe_top ?= build/signoff/dpe_top_b0
 # unless VIEWS_DATABASE_REV_LEVEL names it.
 views_database = $(or $(VIEWS_DATABASE_$(1)_$(2)),$(wildcard $(VIEWS_SOURCE_$(1)_$(2))/*_flow/results/asap7/$(2)/base/6_final.odb))
 
+# The build's extraction of the routed level, on which the constraints and
+# timing views are timed
+views_timing_spef = $(or $(VIEWS_TIMING_SPEF_$(1)_$(2)),$(wildcard $(VIEWS_SOURCE_$(1)_$(2))/*_flow/results/asap7/$(2)/base/6_final.spef))
+
 # Views that the build writes, as source file and hand-off name
 # The top's abstract and timing views are written here.
 copied_views = final.v:$(2).v final.def:$(2).def $(2).gds:$(2).gds \
@@ -56,6 +60,7 @@ written_views = $(foreach corner,$(word 1,$(HANDOFF_EXTRACTION)),$(2).$(corner).
 views_session = mkdir -p $(HANDOFF)/work/$(1)/$(2) && \
 	VIEWS_STEP=$(3) VIEWS_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(2) VIEWS_WORK=$(CURDIR)/$(HANDOFF)/work/$(1)/$(2) \
 	VIEWS_DATABASE=$(abspath $(call views_database,$(1),$(2))) VIEWS_EXTRACTION_CORNERS='$(HANDOFF_EXTRACTION)' \
+	VIEWS_TIMING_SPEF=$(abspath $(call views_timing_spef,$(1),$(2))) \
 	$(if $(TIMING_SETTINGS),TIMING_SETTINGS=$(CURDIR)/$(TIMING_SETTINGS)) \
 	$(call flow_make,$(2),$(VIEWS_SOURCE_$(1)_$(2))/final.v,$(VIEWS_SDC_$(1)_$(2)_func),$(HANDOFF)/work/$(1)/$(2)) \
 	run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=$(4) \
@@ -84,7 +89,8 @@ $(HANDOFF)/$(1)/$(2)/views.inputs: FORCE
 	@echo "== inputs of $(2) $(1)"
 	@test -n "$(call views_database,$(1),$(2))" || { echo "views: no routed database of $(2) $(1) under $(VIEWS_SOURCE_$(1)_$(2)); set VIEWS_DATABASE_$(1)_$(2)"; exit 1; }
 	@test $$(words $(call views_database,$(1),$(2))) -eq 1 || { echo "views: several databases of $(2) $(1): $(call views_database,$(1),$(2))"; exit 1; }
-	$$(call record_inputs,$(call views_database,$(1),$(2)) $(foreach view,$(call copied_views,$(1),$(2)),$(VIEWS_SOURCE_$(1)_$(2))/$(word 1,$(subst :, ,$(view)))) $(foreach mode,$(HANDOFF_MODES),$(VIEWS_SDC_$(1)_$(2)_$(mode))) $(if $(filter dpe_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_SOURCE_$(1)_dpe_engine)/dpe_engine_$(corner).lib) $(VIEWS_SOURCE_$(1)_dpe_engine)/dpe_engine.lef),$(HANDOFF_EXTRACTION))
+	@test $$(words $(call views_timing_spef,$(1),$(2))) -eq 1 || { echo "views: not one extraction of $(2) $(1) beside its database: '$(call views_timing_spef,$(1),$(2))'; set VIEWS_TIMING_SPEF_$(1)_$(2)"; exit 1; }
+	$$(call record_inputs,$(call views_database,$(1),$(2)) $(call views_timing_spef,$(1),$(2)) $(foreach view,$(call copied_views,$(1),$(2)),$(VIEWS_SOURCE_$(1)_$(2))/$(word 1,$(subst :, ,$(view)))) $(foreach mode,$(HANDOFF_MODES),$(VIEWS_SDC_$(1)_$(2)_$(mode))) $(if $(filter dpe_top,$(2)),$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_SOURCE_$(1)_dpe_engine)/dpe_engine_$(corner).lib) $(VIEWS_SOURCE_$(1)_dpe_engine)/dpe_engine.lef),$(HANDOFF_EXTRACTION))
 
 # Copy what the build wrote
 $(HANDOFF)/$(1)/$(2)/copied.done: $(HANDOFF)/$(1)/$(2)/views.inputs
