@@ -15,22 +15,12 @@ outline, pins and grid. What the ports do is specified in the interface
 description (sections Top ports to Resets), and the behaviour behind them in
 the specification.
 
-Release 1.0 is the design of commit 9637512. Its whole sign-off run (the
-steps of ``make signoff``, recorded under runs/ as the run of 9637512) gives
-the sign-off figures below and those of the last section; the A0 layouts of
-that run are byte for byte those of the build of commit df22c1d. Rows that
-name another commit were read on an earlier build: the port and timing-view
-tables come from the routed build of commit 3bb564b, read with ``make
-views-a0`` (scripts/handoff.mk), and the outline, the pins, the power grid
-and the feed points have not moved since (the grid since af27689).
-
-The design after release 1.0 mends two faults of the reset scheme (the
-register file's reset while the divider is held, and ``TILES_OUT`` at a core
-reset), and its top was laid out again. Its outline, pins, grid and engine
-are those of release 1.0. The figures in these notes are still release
-1.0's, because the hand-off views of the new top were not written and its B0
-was not signed off. The port reset timing in the interface description
-(section Resets) is that of the new design.
+The figures in these notes come from the builds of commit 0aedbd2: the
+hand-off views that ``make views`` (scripts/handoff.mk) wrote from them, the
+whole sign-off runs of the A0 top, the B0 engine and the B0 top on them,
+and, for the A0 engine, whose layout is the same, its whole sign-off run of
+commit 3200fb2. The run record of the top's clock balance under runs/ holds
+them.
 
 Outline and pins
 ----------------
@@ -133,12 +123,12 @@ because their drops add:
    * - level
      - share of the supply
      - at 0.63 V
-     - measured (release run of 9637512)
+     - measured (builds of 0aedbd2)
    * - ``dpe_engine``
      - 0.4%
      - 2.52 mV
      - 0.367% on VDD and 0.368% on VSS (2.32 mV at the sample memory),
-       signed off
+       signed off in A0 and B0
    * - ``dpe_top``
      - 1.6%
      - 10.08 mV
@@ -207,24 +197,20 @@ minimum periods are:
      - ``core_clk``
      - ``noc_clk``
    * - ``dpe_top_slow.lib``
-     - 723.7 ps
-     - 802.3 ps
+     - 725.5 ps
+     - 842.0 ps
    * - ``dpe_top_typical.lib``
-     - 537.0 ps
-     - 578.1 ps
+     - 538.8 ps
+     - 592.8 ps
    * - ``dpe_top_fast.lib``
-     - 445.5 ps
-     - 453.2 ps
+     - 442.2 ps
+     - 483.3 ps
    * - ``dpe_engine_slow.lib``
      - 735.5 ps
      -
 
-The engine view's figure is that of the build of commit df22c1d, whose views
-are written with the timing settings that sign-off's timer follows; the
-views of earlier builds read up to 4.6 ps more on the same layout
-(740.06 ps in the whole run of ce4155e). The top's view does not carry the
-engines' own minimum period, so it reads 723.7 ps, but the block needs
-735.5 ps at SS.
+These are the A0 views. The top's view does not carry the engines' own
+minimum period, so it reads 725.5 ps, but the block needs 735.5 ps at SS.
 
 Resets
 ------
@@ -304,23 +290,24 @@ and 110 ps in B0. ``core_rst_n`` and ``axil_rst_n`` are bounded to 740.7 ps
 and ``noc_rst_n`` to 909.1 ps into the first synchronizer stage, and the
 reset inputs have no hold check.
 
-The means of the release layout, taken midway between early and late
-arrival over the top's registers, are 608.8 ps at SS and 371.3 ps at FF for
-``core_clk`` and 524.8 ps and 358.2 ps for ``noc_clk``, the same in A0 and
-B0 within 0.4 ps. The SDCs name the register nearest the mean as
-``-reference_pin``, and a timer then reads that register's early or late
-arrival rather than the mean: OpenSTA, which sign-off runs, counts an
-output's setup from the late arrival (39 ps after the mean at SS on
-``m_axis_tdata[19]``), and the layout tool from the early one. The flat
-timing check sets every port delay against the mean itself and finds the
-tightest port at +16.6 ps in A0 and +25.6 ps in B0 (``m_axis_tdata[19]``
-at SS), where the top's sign-off reads +55.7 ps.
+The mean clock arrivals over the top's registers of the A0 layout are
+557.1 ps at SS and 359.0 ps at FF for ``core_clk`` and 554.4 ps and
+349.7 ps for ``noc_clk``; B0's lie within 1.1 ps of them. The SDCs name the
+register nearest the mean as ``-reference_pin``, and a timer then reads
+that register's early or late arrival rather than the mean: OpenSTA, which
+sign-off runs, counts an output's setup from the late arrival, and the
+layout tool from the early one. The flat timing check (``make
+flat-timing``) sets every port delay against the mean itself; its worst
+setup path at SS, which lies inside an engine, has +5.2 ps in A0 and
++6.8 ps in B0, so every port path has at least that much counted from the
+mean. The top's own sign-off reads +0.6 ps in A0 on the input
+``m_axis_tready``.
 
 The port budgets assume that the registers on the port paths are clocked
-within 37.0 ps of their mean (5% of the core period). In the release run
-they lie within 20.7 ps at SS (``core_clk``, 431 registers), 5.5 ps
-(``axil_clk``) and 9.6 ps (``noc_clk``) of their means at the top, and
-within 28.8 ps at the engine.
+within 37.0 ps of their mean (5% of the core period). In the A0 top's whole
+sign-off they lie within 26.3 ps at SS (``core_clk``, 433 registers),
+8.3 ps (``axil_clk``) and 12.9 ps (``noc_clk``) of their means, and within
+28.8 ps at the engine.
 
 Scan and test controls
 ----------------------
@@ -353,8 +340,8 @@ lengths are those of the chain file that the routed top of 3bb564b wrote
 (``scan_chains.tsv``). In functional use the scan paths are false paths, and
 a structural proof on the routed netlists shows that every scan input reaches
 only scan inputs of flip-flops whose enable follows ``scan_en`` (``make
-scan-proof``, 17 checks at the engine and 84 at the top on the build of
-9257597).
+scan-proof``, 17 checks at the engine on the build of 9257597 and 84 at
+the top on the build of 0aedbd2).
 
 Revisions A0 and B0
 -------------------
@@ -394,8 +381,7 @@ Nothing that you connect to moves between the revisions, so a floorplan made
 for A0 takes B0 without change. Replace every view of a level together,
 because the B0 netlist, SPEF and timing views hold the ECO's new cells.
 
-B0 is built from the routed A0 of each level by ``make signoff-b0``; the
-release run of commit 9637512 built it at both levels. Its ECO ends with the
+B0 is built from the routed A0 of each level by ``make signoff-b0``. Its ECO ends with the
 layout tool's repair on the routed wires, so that no data net of the engine
 is over 110 ps. Its figures are in the whole-run record under runs/.
 
@@ -459,7 +445,9 @@ The written views follow these rules:
   gives 2 to 10% more net capacitance than sign-off's. The build's own
   ``6_final.spef`` in the level's flow results is sign-off's extraction of
   the same layout, with the kit's cut resistance, and you should time the
-  block with that file.
+  block with that file. The constraints and timing views below are timed on
+  it: on the A0 top, the hand-off SPEF would give the slow view a
+  ``core_clk`` minimum period of 754.2 ps, against 725.5 ps.
 - Each SDC is the project's constraint file for that mode, read on the routed
   database with its extracted wires and written back. The port delays then
   name the register whose clock arrival lies nearest the mean at SS and FF
@@ -482,15 +470,13 @@ For B0, the inputs default to ``build/dpe_engine_b0/``,
 example ``make views-b0 VIEWS_DATABASE_b0_dpe_top=build/dpe_top_b0/final.def``,
 and the other inputs have variables of the same form in scripts/handoff.mk.
 
-In the release run of 9637512, ``make views-a0 THREADS=4`` wrote every
-view of both A0 levels and copied the reports of their whole sign-off runs
-in about five minutes, beside the B0 top's sign-off; the top's folder
-holds ``dpe_top.def``, ``.gds``, ``.lef``, ``.odb``, ``.v``, the nominal
-SPEF, the func and shift SDCs, the slow, fast and typical Liberty views and
-``signoff/`` with ``report.json``, ``timing/`` and ``ir/`` (``contents.txt``
-lists the sizes). ``make views-b0 THREADS=4`` then wrote the same set for
-both B0 levels in about three minutes, once the B0 top's sign-off had
-ended.
+On the builds of 0aedbd2, ``make views-a0`` and ``make views-b0`` wrote
+every view of both levels of each revision and copied the reports of their
+whole sign-off runs; the top's folder holds ``dpe_top.def``, ``.gds``,
+``.lef``, ``.odb``, ``.v``, the nominal SPEF, the func and shift SDCs, the
+slow, fast and typical Liberty views and ``signoff/`` with
+``report.json``, ``timing/`` and ``ir/`` (``contents.txt`` lists the
+sizes).
 
 ``make views-a0`` on the build of 3bb564b wrote every layout view of both
 levels in about a minute on two threads, and then failed as it must, because
@@ -507,13 +493,11 @@ GDS, which differs from this build's in its date stamps::
 What is not signed off
 ----------------------
 
-Release 1.0 is not signed off as a whole. In its release run (commit
-9637512) the A0 engine says SIGNOFF PASS; the A0 top is open only on its IR
-check, a 'tool:' row; the B0 engine is open only on its slew check, a
-'tool:' row; the B0 top is open as below. The open items are the rows of
-signoff/pending. The timing-view figures in the sections above were taken on
-the build of 3bb564b, save the engine view's minimum period, and have not
-been read again since.
+The block is not signed off as a whole. On the builds of 0aedbd2 the A0
+engine says SIGNOFF PASS (its run of 3200fb2 on the same layout); the A0
+top is open only on its IR check, a 'tool:' row; the B0 engine is open only
+on its slew check, a 'tool:' row; the B0 top is open as below. The open
+items are the rows of signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -534,11 +518,17 @@ been read again since.
      - sign-off's timer holds the pins of propagated clock trees to the
        data-net limit; B0 keeps A0's tree
    * - B0 top, slew
-     - 64 pins over 110 ps at SS, 4 at TT and 1 at FF, worst 151.3 ps at
-       the input buffer behind ``s_axis_tdata[71]``
+     - 89 pins over 110 ps at SS and 2 at TT, worst 142.4 ps at
+       ``load_slew26636/A``, each the first buffer of a north input port
      - the north input ports drive their first buffers over the middle
        engine, where no repeater can stand, and B0 keeps the pins; only
        pins over the channels, a new A0 floorplan, would mend them
+   * - B0 top, levels
+     - open
+     - the B0 engine's own sign-off says OPEN
+
+The A0 top's setup slack at SS is +0.6 ps in its sign-off, on the input
+``m_axis_tready``, so keep that input's budget as the port table gives it.
 
 The mutants that survive the benches are listed in the record of mutant
 survivors under runs/. They are within the sign-off bars, and top survivor

@@ -31,7 +31,7 @@ dpe_engine_b0,timed_endpoints,76697
 dpe_engine_b0,wire_length_um,601063
 dpe_top,bench_lanes,1
 dpe_top,bench_tile_cycles,11775
-dpe_top,cell_area_um2,17009.1
+dpe_top,cell_area_um2,16945.2
 dpe_top,core_area_um2,47869
 dpe_top,die_area_um2,319236
 dpe_top,excepted_endpoints,2652
@@ -40,12 +40,12 @@ dpe_top,hold_slack_ns,0.012049
 dpe_top,max_delays_ns,1.6498
 dpe_top,multicycles,3
 dpe_top,period_ns,0.7407
-dpe_top,power_mw,1006.29
-dpe_top,setup_slack_ns,0.008572
+dpe_top,power_mw,1006.19
+dpe_top,setup_slack_ns,0.000557
 dpe_top,synth_cells,57374
 dpe_top,tile_lane_cycles,11775
 dpe_top,timed_endpoints,140685
-dpe_top,wire_length_um,1.51876e+06
+dpe_top,wire_length_um,1.51505e+06
 dpe_top_b0,bench_lanes,1
 dpe_top_b0,bench_tile_cycles,11775
 dpe_top_b0,cell_area_um2,17386.2

@@ -106,3 +106,9 @@ ci-679e01e,dpe_top,placement,-49.4,-663,4.0,,,,,86889,,,reset-register-domain.rs
 ci-2dbe1e5,dpe_top,placement,-26.9,-27,4.8,,,,,86776,,,ci-placed-slack-exceptions.rst
 final-2dbe1e5,dpe_top,route,9.5,0,12.0,,0,17009,,91258,,0.173,ci-placed-slack-exceptions.rst
 flat-mean-2dbe1e5,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,ci-placed-slack-exceptions.rst
+final-0aedbd2,dpe_top,route,1.7,0,12.0,,0,16945,,90685,,0.168,top-clock-balance.rst
+signoff-0aedbd2,dpe_top,signoff,0.6,,12.0,,0,16945,,,,,top-clock-balance.rst
+flat-mean-0aedbd2,dpe_top,flat timing with ports from the mean,5.2,0,10.3,,,,,,,,top-clock-balance.rst
+eco-b0-0aedbd2,dpe_engine,signoff,20.0,,5.3,,0,11914,,,,,top-clock-balance.rst
+eco-b0-0aedbd2,dpe_top,route,3.7,,7.0,,0,,,,,,top-clock-balance.rst
+flat-mean-b0-0aedbd2,dpe_top,flat timing of B0 with ports from the mean,6.8,0,5.3,,,,,,,,top-clock-balance.rst
