@@ -209,8 +209,11 @@ minimum periods are:
      - 735.5 ps
      -
 
-These are the A0 views. The top's view does not carry the engines' own
-minimum period, so it reads 725.5 ps, but the block needs 735.5 ps at SS.
+These are the A0 views. The B0 views read 733.9 and 883.9 ps (slow),
+541.8 and 621.5 ps (typical) and 441.3 and 506.6 ps (fast), and the B0
+engine's slow view 720.9 ps. The top's view does not carry the engines' own
+minimum period, so the A0 top's reads 725.5 ps, but the block needs
+735.5 ps at SS.
 
 Resets
 ------

@@ -48,17 +48,18 @@ dpe_top,timed_endpoints,140685
 dpe_top,wire_length_um,1.51505e+06
 dpe_top_b0,bench_lanes,1
 dpe_top_b0,bench_tile_cycles,11775
-dpe_top_b0,cell_area_um2,17386.2
+dpe_top_b0,cell_area_um2,16952.9
 dpe_top_b0,core_area_um2,47869
 dpe_top_b0,die_area_um2,319236
-dpe_top_b0,excepted_endpoints,76
-dpe_top_b0,exceptions,11
-dpe_top_b0,hold_slack_ns,0.007335
+dpe_top_b0,excepted_endpoints,2652
+dpe_top_b0,exceptions,13
+dpe_top_b0,hold_slack_ns,0.007037
 dpe_top_b0,max_delays_ns,1.6498
+dpe_top_b0,multicycles,3
 dpe_top_b0,period_ns,0.7407
-dpe_top_b0,power_mw,1005.68
-dpe_top_b0,setup_slack_ns,0.01061
-dpe_top_b0,synth_cells,57441
+dpe_top_b0,power_mw,1006.4
+dpe_top_b0,setup_slack_ns,0.003685
+dpe_top_b0,synth_cells,57374
 dpe_top_b0,tile_lane_cycles,11775
-dpe_top_b0,timed_endpoints,140699
-dpe_top_b0,wire_length_um,1.54338e+06
+dpe_top_b0,timed_endpoints,140679
+dpe_top_b0,wire_length_um,1.5152e+06

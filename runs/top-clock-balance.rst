@@ -189,3 +189,75 @@ views of 0aedbd2:
    * - ``dpe_engine_slow.lib``
      - 735.5 ps
      -
+
+The B0 views of the same commit read 733.9 and 883.9 ps (slow), 541.8 and
+621.5 ps (typical) and 441.3 and 506.6 ps (fast), and the B0 engine's slow
+view 720.9 ps.
+
+B0 of 0aedbd2
+-------------
+
+``make eco-top THREADS=4`` made B0 from the routed A0 top; the B0 engine's
+inputs had not changed, so its ECO did not run again and it is release
+1.0's B0 engine (``final.def`` d06d509e). The ECO locked the 2,379 cells of
+A0's tree during its routed repair, added 197 cells, resized 166 and moved
+22 by at most 1.620 um; the tree's cells stand as in A0. The B0 top's
+``final.def`` is ac2c453f, and the flow reports setup +3.7 ps and hold
++7.0 ps.
+
+- ``make eco-checks``: largest move 0.432 um at the engine and 1.620 um at
+  the top, added cells 0.18% and 0.22%, hold buffers 1.39% and 2.67% of
+  cell area; all pass.
+- ``make equiv-eco THREADS=2``: both B0 netlists are equivalent to A0's.
+- ``make data-slew THREADS=2``, on the parasitics of the B0 engine's whole
+  sign-off below: no data pin over its limit in either mode at SS, TT and
+  FF; the two clock-network pins of the 'tool:' row at SS.
+- ``make flat-timing-b0 THREADS=2`` (two runs at a time): setup +6.8 ps at
+  SS, hold +5.3 ps at FF, shift mode passes, ``core_clk`` balance 4.8 ps at
+  SS and 6.7 ps at FF, ``noc_clk`` balance 11.9 and 26.4 ps.
+- ``make flat-ir-b0 THREADS=2``, on the power report of the B0 top's whole
+  sign-off: PASS with A0's figures to 0.01 mV (VDD 1.295% in all, engine
+  share 0.391%; VSS 1.499% and 0.386%).
+
+``signoff run signoff/dpe_engine_b0.toml -j 7 --record`` (40 min)::
+
+    OPEN  electrical   11 of 13 items passed, 517 s
+            fail slew/func/SS: 2 pins over; worst clkbuf_leaf_6__016107_/A 0.1257 ns (at most 0.11), clkbuf_leaf_5__016107_/A 0.125 ns (at most 0.11) [open: tool: ...]
+            fail slew/shift/SS: 2 pins over; worst clkbuf_leaf_6__016107_/A 0.1257 ns (at most 0.11), clkbuf_leaf_5__016107_/A 0.125 ns (at most 0.11) [open: tool: ...]
+    SIGNOFF OPEN dpe_engine_b0 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +20.0 ps, hold +5.3 ps, IR 0.4% limit met, frozen, DRC and LVS pass;
+the mutants leave engine survivors 21, 31, 92 and 100. The figures written
+to runs/signoff.csv are those of release 1.0's B0 engine.
+
+``signoff run signoff/dpe_top_b0.toml -j 12 --record`` (1 h 57 min)::
+
+    OPEN  electrical   9 of 13 items passed, 757 s
+            fail slew/func/SS: 89 pins over; worst load_slew26636/A 0.1424 ns (at most 0.11), load_slew26991/A 0.1407 ns (at most 0.11) [open: ...]
+            fail slew/func/TT: 2 pins over; worst load_slew26636/A 0.1151 ns (at most 0.11), load_slew26991/A 0.1137 ns (at most 0.11) [open: ...]
+            fail slew/shift/SS: 93 pins over; ...
+            fail slew/shift/TT: 2 pins over; ...
+    PASS  slack        36 of 36 items passed, 788 s
+    PASS  frozen       5 of 5 items passed, 796 s
+    OPEN  ir           0 of 2 items passed, 3532 s
+            fail drop/VDD: 4.5659 % (at most 1.6), 28.8 mV at u_engine5 (758.22, 277.743) [open: tool: ...]
+            fail drop/VSS: 4.5144 % (at most 1.6), 28.4 mV at u_engine1 (453.368, 73.953) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 7259 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dpe_engine: build/signoff/dpe_engine_b0/report.json says OPEN [open: ...]
+    SIGNOFF OPEN dpe_top_b0 (not signed off): 27 passed; open: ir, electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.7 ps at SS (on the ``m_axis_tready`` path, as in A0) and hold
++7.0 ps at FF with B0's 10 ps hold uncertainty. The mutants leave 23, 92
+and 104, as in A0.
+
+The slew misses are more than release 1.0's 64. The 88 distinct pins of the
+func SS report were looked up in the B0 ``final.def``: each is the input of
+a ``load_slew`` buffer on the net of a north input port, the wire that
+crosses the middle engine on M7: 72 bits of ``s_axis_tdata``, 6 of
+``s_axil_wdata``, 5 of ``s_axil_awaddr``, and one each of ``s_axil_araddr``,
+``s_axil_awvalid``, ``s_axil_wstrb``, ``s_axil_wvalid`` and
+``s_axis_tdest``. The counts so far: 63 on the B0 top of 679e01e, 64
+in the release run, 85 on 2dbe1e5 (partial run) and 89 here; the worst pin
+is 142.4 ps, against 151.3 ps in the release run. B0 keeps A0's pins and
+moves cells by 3 um at most, so it cannot put a repeater on those wires.

@@ -287,7 +287,7 @@ proc engine_delay_buffer {pin} {
 # cell among ROUTE_REPAIR_ENGINE_DELAY_CELLS whose delay, as the timer reads
 # it on the pin at SS, leaves the smallest gap; a buffer that leaves a larger
 # gap than none is taken out again. One fixed cell served badly: in the build
-# of 2dbe1e5 a BUFx2_ASAP7_75t_R added 54 to 57 ps, so the four engines that
+# of 2dbe1e5 a BUFx2_ASAP7_75t_R added 52 to 57 ps, so the four engines that
 # took one came out 22 to 33 ps late, the two with 13 ps to go took none, and
 # flat timing read the engines' registers 42.1 ps apart at SS. The links
 # between the spine and the engines had over 70 ps of setup and hold slack at
