@@ -17,9 +17,7 @@ the specification.
 
 The figures in these notes come from the builds of commit 0aedbd2: the
 hand-off views that ``make views`` (scripts/handoff.mk) wrote from them, the
-whole sign-off runs of the A0 top, the B0 engine and the B0 top on them,
-and, for the A0 engine, whose layout is the same, its whole sign-off run of
-commit 3200fb2. The run record of the top's clock balance under runs/ holds
+whole sign-off runs of every level of A0 and B0 on them. The run record of the top's clock balance under runs/ holds
 them.
 
 Outline and pins
@@ -497,7 +495,7 @@ What is not signed off
 ----------------------
 
 The block is not signed off as a whole. On the builds of 0aedbd2 the A0
-engine says SIGNOFF PASS (its run of 3200fb2 on the same layout); the A0
+engine says SIGNOFF PASS; the A0
 top is open only on its IR check, a 'tool:' row; the B0 engine is open only
 on its slew check, a 'tool:' row; the B0 top is open as below. The open
 items are the rows of signoff/pending.

@@ -113,3 +113,4 @@ eco-b0-0aedbd2,dpe_engine,signoff,20.0,,5.3,,0,11914,,,,,top-clock-balance.rst
 eco-b0-0aedbd2,dpe_top,route,3.7,,7.0,,0,,,,,,top-clock-balance.rst
 flat-mean-b0-0aedbd2,dpe_top,flat timing of B0 with ports from the mean,6.8,0,5.3,,,,,,,,top-clock-balance.rst
 signoff-b0-0aedbd2,dpe_top,signoff,3.7,,7.0,,0,16953,,,,,top-clock-balance.rst
+signoff-0aedbd2,dpe_engine,signoff,6.2,,10.3,,0,11900,,,,,top-clock-balance.rst

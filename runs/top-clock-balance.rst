@@ -154,9 +154,15 @@ The project's own scripts on the same build:
   (0.924%); VSS 9.44 mV (1.499%), 2.43 mV (0.386%) and 7.86 mV (1.248%),
   the figures of release 1.0.
 
-The A0 engine did not change (``final.def`` 3fff9a47). Its whole sign-off
-was not run again; the one whose reports the hand-off copies, in the same
-build folder, says SIGNOFF PASS with signoff 1.6d.
+The A0 engine did not change (``final.def`` 3fff9a47). ``signoff run
+signoff/dpe_engine.toml -j 13 --record`` on it, after the B0 top's run
+(20 min)::
+
+    SIGNOFF PASS dpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +6.2 ps, hold +10.3 ps, IR 0.367% and 0.368%, survivors 21, 31, 92
+and 100: the figures of the release run, and runs/signoff.csv did not
+change.
 
 Hand-off views
 --------------
